@@ -1,0 +1,150 @@
+=========================
+belitung-eq design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and recomputed
+its budgets. Every case below held against the plan as it stood, and the plan
+was changed for each. Cases R1 to R11 come from the first review and S1 to S3
+from a second review of the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Tile 0 runs blocks 0 and 8 back to back. When word 0 of block 8
+       enters, words 84 to 87 of block 0 are still in the equalizer stages, so
+       switching all coefficients at block start computes units 30 and 31 of
+       block 0 with block 8's taps.
+     - The next set is copied into a snapshot at the first word. The
+       first-word flag travels with the data, and each stage loads its
+       coefficients and restarts its sums when the flag reaches it.
+     - Full-rate run with adaptation on, every unit compared with the model.
+   * - R2
+     - serious
+     - Nothing loads the delay line or the decision history at a block's first
+       word. Stale histories give different decisions, four-state simulation
+       keeps the history unknown, and after an idle slot the result depends on
+       the valid pattern.
+     - At the first word the delay line is zero, the history is 0 and the sums
+       restart.
+     - Gate simulation from random and all-ones starts, the four-state check
+       after reset, and a line-rate run with idle slots.
+   * - R3
+     - serious
+     - With 23 of 24 input words valid, slot 90 is idle. An update released a
+       fixed number of cycles after block m lands one block early for 11 of
+       every 85 blocks.
+     - Updates are released by counting started blocks, at block m+D-1, with
+       D derived for row 3 and no idle slot.
+     - Line-rate run with idle slots and adaptation on, and a sparse-input run.
+   * - R4
+     - serious
+     - A set loaded for the tile that should run block 89 is used on block 88
+       after an idle slot. A commit aimed at block N starts at N-1, and a
+       32-bit chain loads the table so slowly that tiles latch a mixed table.
+     - Block n+1's set goes out two cycles after block n starts, on 64-bit
+       chains in three words, and the tile that starts the block snapshots it.
+       The table goes ahead into a staging copy.
+     - Mid-traffic commit with idle slots, followed through COMMIT_BLOCK.
+   * - R5
+     - serious
+     - A register reset or a second table write two cycles after a commit
+       leaves blocks N to N+7 with a mix of tables, and a toggle handshake sees
+       a phantom commit after either reset.
+     - One four-phase level handshake. The core copies every field in one
+       cycle, the acknowledge waits for the copy, writes wait, and a register
+       reset before the copy drops the commit.
+     - Register reset during a commit, register write during a commit, and
+       each reset alone in mid-traffic.
+   * - R6
+     - serious
+     - 85 + 10 + 4 x 55 + 3 x 10 = 345 um fills the die height, so the column
+       scan chains cannot turn round and row 3's decision inputs float.
+     - A channel of just under 10 um above each column holds the turnarounds
+       and ties.
+     - Top routing with no opens, scan shift through every chain, and the
+       floorplan check of the north channel.
+   * - R7
+     - minor
+     - With scan flops at SS, about 820 ps of a 1 ns cycle is left for logic,
+       so a product stage filled to 850 ps misses.
+     - Stage budget of 800 ps with LVT scan flops.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty.
+   * - R8
+     - minor
+     - At full input rate the first overrun comes after about 5,000 to 5,400
+       cycles, not 4,500, so a test written to the first figure fails.
+     - The model computes the cycle and the specification gives it once.
+     - Overflow run that checks the sticky flag at that cycle.
+   * - R9
+     - minor
+     - The last FEC word of block n can hold units of block n+1. If an overflow
+       drops block n+1, 8 or 16 triples of block n never leave.
+     - Those units are sent as zero.
+     - Overflow run that checks the last word.
+   * - R10
+     - minor
+     - A one-cycle core reset lets units and sums from before it reach the
+       collector after it.
+     - The internal core reset is held until the reset bit has reached row 3
+       and the lanes are empty.
+     - One-cycle reset pulse in mid-traffic, then input in the first accepted
+       cycle.
+   * - R11
+     - minor
+     - No ASAP7 scan flop has an asynchronous reset, so scan insertion has no
+       cell for such flops.
+     - Synchronous resets everywhere apart from the synchronizer stages.
+     - Scan check finds no plain flop beyond the synchronizer stages.
+   * - S1
+     - serious
+     - A table committed for block N reaches only the tile of block N if each
+       tile obeys the switch flag of its own snapshot. If tiles keep the flag
+       until their next block, a second commit about 50 cycles later overwrites
+       the staging copy while tiles still wait, so blocks after N run table 2
+       or a mixture with commit 1's taps.
+     - Two table banks in every tile and a bank select in every set. A bank is
+       refilled only when no unfinished block selects it, and the commit's copy
+       waits for that.
+     - Two commits in quick succession in mid-traffic, with an input pause
+       before N, every block compared with the model, and the assertion that
+       no bank is refilled while a block selects it.
+   * - S2
+     - serious
+     - The register reset falls just before the edge at which a commit request
+       rises. Some field flops clear through their reset inputs before the
+       edge and others after it, so the core copies a mix of committed and
+       default fields. Simulation has no reset skew and static timing does not
+       see the assertion.
+     - Each synchronized reset is registered once more in plain flops, so
+       every synchronous flop sees assertion on a clock edge. The commit
+       request clears one register cycle before the fields.
+     - Register reset in the cycle in which a commit request rises, and the
+       clock-domain crossing check of the reset paths.
+   * - S3
+     - serious
+     - After a core reset the tiles keep their old next set and table, and
+       block 0 has no block before it to trigger a set, so it runs with
+       coefficients from before the reset. A commit made before traffic cannot
+       reach block 0 either.
+     - After each core reset the top sends the default table and block 0's
+       set before input is enabled. A commit that arrives before block 0
+       starts rebuilds and resends set 0.
+     - Core reset alone in mid-traffic after a non-default commit, a commit
+       before the first input, and the four-state check after reset.
+
+The reviewers found these parts sound: the throughput of 23.27 triples per
+cycle, at most 11 feeder writes per cycle on distinct banks, the feeder read
+proof, the decision-bank enumeration with its 2r round trip, three banks for
+each FEC word, block order, the tile area at 56%, the tile and south-edge pin
+counts, the SRAM sizes, pin edges and obstructions, the SRAM read path, the
+one-cycle decision loop, hold at the tile crossings at the fast corner, and the
+tile IR drop.

@@ -1,0 +1,728 @@
+=========================
+belitung-eq specification
+=========================
+
+belitung-eq is the Stokes-vector equalizer for one wavelength of the 800G
+direct-detection DSP, built on ASAP7 at 1.0 GHz. Timing recovery hands us three
+Stokes streams as 24 symbol-triples per cycle, and we return Gray-coded PAM4
+decisions in the same order to the FEC decoder. The stream is cut into blocks
+of 256 symbols. Eight identical tiles each equalize one block at a time, at
+three triples per cycle, and the top level stores, schedules, adapts and
+reorders.
+
+A tile needs 88 cycles per block (256 symbols plus 8 of overlap, three per
+cycle). Eight tiles therefore finish 2,048 triples every 88 cycles, which is
+23.27 triples per cycle (23.3 GBd) against the 23.0 of the line.
+
+The ports, registers and handshakes are specified in the Interface document,
+and the order of every pin in the Pin order document.
+
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells
+   * - Tile
+     - ``eq_tile``
+     - 8 (``u_tile_0`` to ``u_tile_7``), hardened once
+     - planned: about 28,000
+   * - Top
+     - ``belitung_eq``
+     - 1
+     - planned: about 15,000 of its own, plus 24 SRAMs
+
+Tile k sits in column k div 4 (west column 0) and row r = k mod 4, counted from
+the south. The feed-forward length ``FFE_TAPS`` is 3 and may be set from 2 to 4.
+It moves the size of the design more than any other parameter.
+
+
+Function
+========
+
+Symbols and streams
+-------------------
+
+A symbol is 6-bit two's complement. A triple holds streams s = 0, 1, 2 of one
+symbol index. In every formula below, ``>>>`` is an arithmetic shift (floor),
+round half-up means add half and then floor, and sat\ :sub:`w`\ (x) clamps x to
+[-2\ :sup:`w-1`, 2\ :sup:`w-1` - 1].
+
+A tile sees 264 triples per block, n = 0 to 263. Triples 0 to 7 are the
+overlap, so block symbol i is triple n = i + 8. For block 0 the overlap triples
+are zero.
+
+Rotation
+--------
+
+Each triple is multiplied by the 3x3 matrix R, whose entries are 6-bit signed
+in Q4 (16 is a gain of one):
+
+  r\ :sub:`j`\ [n] = sat\ :sub:`7`\ ((sum\ :sub:`k` R[j][k] x\ :sub:`k`\ [n] + 8) >>> 4)
+
+Each product needs 12 bits and the sum of three needs 13. For example, with row
+R[0] = (11, -5, 3) and x = (10, -3, 7) the sum is 146, and (146 + 8) >>> 4 = 9.
+A sum of -152 gives -9, because -9.5 rounds up.
+
+Feed-forward equalizer
+----------------------
+
+Each stream has ``FFE_TAPS`` taps c[s][t], 7-bit signed in Q5 (32 is a gain of
+one), over the rotated symbols of this and earlier triples:
+
+  z\ :sub:`s`\ [n] = sat\ :sub:`8`\ ((sum\ :sub:`t` c[s][t] r\ :sub:`s`\ [n-t] + 16) >>> 5)
+
+with r\ :sub:`s`\ [m] = 0 for m < 0, because the delay line is loaded with zeros
+at the first word of every block. A product needs 14 bits and the sum 16 bits
+for four taps. For example, taps (32, -6, 3) on r = 20, 18, -4 (for n, n-1 and
+n-2) give 520, and (520 + 16) >>> 5 = 16.
+
+Decision feedback
+-----------------
+
+The history of stream s is four bits, h[n] = {d[n-1], d[n-2]}, and h[0] = 0 at
+the first word of every block. The table holds one 8-bit signed entry
+T[s][h] for each stream and history. For every history h the tile forms
+v\ :sub:`h` = sat\ :sub:`8`\ (z - T[s][h]) and slices it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - v
+     - Decision d
+     - Level A(d)
+     - Gray bits {g1, g0}
+   * - v < -16
+     - 0
+     - -24
+     - 00
+   * - -16 <= v < 0
+     - 1
+     - -8
+     - 01
+   * - 0 <= v < 16
+     - 2
+     - +8
+     - 11
+   * - v >= 16
+     - 3
+     - +24
+     - 10
+
+The decision is d[n] = slice(v\ :sub:`h[n]`) and the next history is
+h[n+1] = {d[n], h[n][3:2]}. The error is e[n] = v\ :sub:`h[n]` - A(d[n]), which
+fits in 9 bits without saturation. Gray bits are g = {d[1], d[1] ^ d[0]}.
+Decisions are output for n = 8 to 263 only.
+
+For example, with z = 13 and h = 4'b1101 (d[n-1] = 3, d[n-2] = 1) and
+T[s][13] = 9, we get v = 4, d = 2, e = -4 and Gray bits 11.
+
+The loop closes in one cycle. Look-ahead logic, which is feed-forward and
+pipelined, resolves the three decisions of a stream in one cycle for each of
+the 16 possible starting histories. The loop itself is a 16:1 select of those
+six bits by the four decision bits registered in the previous cycle.
+
+Error signs and correlation sums
+--------------------------------
+
+With sgn(a) = -1 for a < 0 and +1 otherwise, the tile sums over n = 8 to 263:
+
+- P\ :sub:`ffe`\ [s][t] = sum sgn(e\ :sub:`s`\ [n]) sgn(r\ :sub:`s`\ [n-t]),
+  where r = 0 before the block counts as +1 (range +-256, 10 bits).
+- P\ :sub:`rot`\ [p] = sum sgn(e\ :sub:`j`\ [n]) sgn(r\ :sub:`k`\ [n]) -
+  sgn(e\ :sub:`k`\ [n]) sgn(r\ :sub:`j`\ [n]) for the planes p = 0 (j, k = 1, 2,
+  angle alpha), p = 1 (0, 2, beta) and p = 2 (0, 1, gamma) (range +-512,
+  11 bits).
+
+Only the three-valued sign sgn3 (zero, positive, negative) of each sum leaves
+the tile.
+
+Adaptation
+----------
+
+The engine holds three angles theta[p] (8-bit unsigned, 256 is one turn), the
+taps c[s][t], two 3-bit steps and two enables. The update from one block's sums
+is:
+
+- theta[p] = (theta[p] + step_rot sgn3(P\ :sub:`rot`\ [p])) mod 256, if rot_en.
+- c[s][t] = sat\ :sub:`7`\ (c[s][t] - step_ffe sgn3(P\ :sub:`ffe`\ [s][t])), if
+  ffe_en.
+
+The matrix is built from the angles with C(th) and S(th), the round-half-up
+values of 64 cos(2 pi th / 256) and 64 sin(2 pi th / 256) (-64 to 64, Q6), read
+from a generated table. G(j, k, th) is 64 times the identity with rows j and k
+replaced by [C -S; S C]. In exact integers (Q18),
+
+  R\ :sub:`int` = G(0, 1, gamma) (G(0, 2, beta) G(1, 2, alpha))
+
+and R[j][k] = sat\ :sub:`6`\ ((R\ :sub:`int`\ [j][k] + 2\ :sup:`13`) >>> 14),
+with 22 bits enough for R\ :sub:`int`. Angles 0, 0, 0 give 262,144 on the
+diagonal, so R = 16 times the identity.
+
+Defaults, after either reset, are angles 0, taps c[s][0] = 32 and all other
+taps 0, table entries 0, steps 0 and both enables off. The reference model owns
+every one of these rules, and results are bit-exact with it.
+
+
+Blocks and schedule
+===================
+
+Block n holds global triples 256n to 256n+255. The tile receives it as 88 words
+of three triples (54 bits), so word w holds triples 256n-8+3w to 256n-6+3w.
+Word bit 18q + 6s + b is bit b of stream s of the word's triple q.
+
+Block starts fall at triple 0, 16 or 8 of an input word, in turn, because 256
+is 16 modulo 24. The feeder regroups each input word of 24 triples into words
+of three at the block's phase and repeats the 8 overlap triples at every
+block boundary.
+
+A slot starts every 11 cycles, and slot s belongs to tile s mod 8. Slot 0
+starts in the cycle in which input is first enabled after a core reset. A slot
+starts the oldest stored block that has not started, if that block was
+completely written before the slot began and its coefficient set has been sent.
+Otherwise the slot is idle. The tile of slot s reads word w in cycle 11s + w
+plus a fixed offset. A tile is always free at its own slot, because its previous
+block began at least eight slots earlier. While no slot is idle, block k goes
+to tile k mod 8.
+
+The first FEC word of block 0 leaves about 130 cycles (planned) after the
+first accepted input word. The figure depends on the slot phase at which block
+0 becomes complete.
+
+Feeder buffer
+-------------
+
+The 16 macros of 128 x 64 bits form one circular buffer of 2,048 words (23.2
+blocks). Word G = 88n + w goes to bank G mod 16 at address (G div 16) mod 128,
+in bits 53:0, with bits 63:54 written as zero.
+
+For example, word 5 of block 3 is G = 269. It lands in bank 13 at address 16
+and holds triples 775 to 777.
+
+Writes are consecutive words, so they always hit different banks. There are at
+most 11 in one cycle, which happens at a block boundary. With input from cycle
+0, cycle 10 brings triples 240 to 263. It completes words 82 to 87 of block 0
+and words 0 to 4 of block 1 (its overlap starts at triple 248), which is
+G = 82 to 92 in banks 2 to 12.
+
+Reads never collide. Take two reading tiles whose slots are b apart (1 to 7)
+and whose blocks are a apart. In the same cycle their word numbers differ by
+11b, and their banks differ by 8a - 11b modulo 16. A collision needs
+8a = 11b modulo 16. For odd b the right side is odd. For b = 2, 4 and 6 it is
+6, 12 and 2, while 8a modulo 16 is 0 or 8. There is no solution for any a, so
+idle slots make no difference.
+
+Decision buffer
+---------------
+
+The 8 macros of 64 x 64 bits form a circular buffer of 512 units (16 blocks).
+A unit holds 8 symbols of all three streams as Gray bits, 48 bits, with bit
+6q + 2s + b for symbol q of the unit. Unit U = 32n + u goes to bank U mod 8 at
+address (U div 8) mod 64, in bits 47:0, with bits 63:48 written as zero. Since
+32n is a multiple of 8, the bank is u mod 8.
+
+For example, unit 10 of block 3 is U = 106. It lands in bank 2 at address 13 and
+holds global triples 848 to 855.
+
+An FEC word of 24 triples is exactly units 3c to 3c+2, and block boundaries
+fall on unit boundaries, so each output word reads three different banks.
+The word carries unit 3c in bits 47:0, unit 3c+1 in 95:48 and unit 3c+2 in
+143:96.
+
+Decision-bank enumeration
+-------------------------
+
+Unit u of a block is complete after triple 8u+15, in tile word
+f(u) = floor((8u+15)/3). The units leave a tile every two or three cycles
+(f = 5, 7, 10, 13, 15 and so on, up to 87 for unit 31). Each tile crossing has one
+register stage, so a tile in row r sees its words r cycles after row 0 and its
+units come back r cycles later again. Unit u of the block in slot s is
+therefore written in cycle 11s + f(u) + 2r plus a constant that is the same for
+every tile.
+
+Two tiles write the same bank in one cycle only if u\ :sub:`1` = u\ :sub:`2`
+modulo 8 and 11s\ :sub:`1` + f(u\ :sub:`1`) + 2r\ :sub:`1` =
+11s\ :sub:`2` + f(u\ :sub:`2`) + 2r\ :sub:`2`. We enumerate every slot s\ :sub:`1`
+from 0 to 7, every gap from 1 to 7 and every pair of units, and find no
+solution. For gaps of 8 or more, the later block's first unit is written at
+least 6 cycles after the earlier block's last one. Idle slots change only which block a slot runs, not the timing, so the
+result holds for them too.
+
+The result depends on the 2r. With r alone, slots 2 and 8 (rows 2 and 0)
+collide, because unit 24 of the first block and unit 0 of the second both land
+in bank 0 in cycle 93 plus the constant. One extra stage in one column breaks
+it as well. The top therefore adds the same number of stages for both columns.
+The model keeps the enumeration as a test, and the RTL asserts that no bank
+takes two writes in one cycle.
+
+Block order and buffer hazards
+------------------------------
+
+A block starts only after its last word was written, and the output sequencer
+reads a block only after its last unit was written. No SRAM address is
+therefore read in the cycle in which it is written. Blocks finish in the order
+they started, because two slots are at least 11 cycles apart and rows differ by
+at most 6 cycles in their round trip. The same argument keeps sums words from
+two tiles out of the same cycle.
+
+When the input pauses, the last FEC word of a block that shares units with the
+next block waits until the next block is complete.
+
+Overflow
+--------
+
+At 24 triples in every cycle the input brings 0.0938 blocks per cycle and the
+tiles take 0.0909, so the feeder buffer fills slowly. If writing a word would
+overrun a block that has not been read completely, the design stops accepting
+input from that cycle. The partly written block is dropped. The blocks already
+stored are finished and sent. The sticky flag STATUS.overflow is set and stays
+set until a core reset, and ``adc_valid`` is ignored until then.
+
+At 24 triples in every cycle from the first accepted cycle, the first overrun
+comes in cycle 5,050 (planned, the reference model gives the exact cycle), when
+a word of block 473 would overwrite block 449. At the line rate it never comes.
+
+The last FEC word of the last stored block can share one or two units (8 or 16
+triples) with the dropped block. Those units are sent as zero. For block n this
+happens when (2n + 1) mod 3 is 0 or 1.
+
+
+Tile
+====
+
+Data flows from south to north through five units, one per file:
+
+1. Lane pass-through registers the lanes of the tiles above and the broadcast
+   chain, one stage each.
+2. Rotation, with one product stage and one sum and rounding stage.
+3. Feed-forward equalizer, in the same way.
+4. Decision feedback with look-ahead and the one-cycle loop.
+5. Error and packing, which forms error signs, correlation sums, Gray bits and
+   48-bit units.
+
+The tile latency, from a word on ``feed_s_in`` lane 0 to the unit that it
+completes on ``dec_s_out`` lane 0, is 16 cycles (planned). The sums word of a
+block leaves one cycle after unit 31.
+
+Lanes
+-----
+
+The tile in row 0 gets four feed lanes, its own in lane 0 and those of rows 1
+to 3 in lanes 1 to 3. Each tile registers lanes 1 to 3 and passes them north as
+lanes 0 to 2. Decision lanes run the other way. A tile sends its own units on
+``dec_s_out`` lane 0 and the registered ``dec_n_in`` lane j on lane j+1.
+
+.. list-table:: Lane and broadcast formats
+   :header-rows: 1
+
+   * - Lane
+     - Bits
+     - Content
+   * - Feed lane
+     - 56
+     - [53:0] word, [54] valid, [55] first word of a block
+   * - Decision lane
+     - 50
+     - [47:0] unit or sums word, [48] valid, [49] kind (0 unit, 1 sums word)
+   * - Broadcast word
+     - 71
+     - [63:0] data, [67:64] index, [68] kind (0 set word, 1 table word),
+       [69] valid, [70] tile reset
+
+The sums word holds the sgn3 code (00 zero, 01 positive, 11 negative) of
+P\ :sub:`ffe`\ [s][t] at bits 8s + 2t (zero for t >= ``FFE_TAPS``) and of
+P\ :sub:`rot`\ [p] at bits 24 + 2p. Bits 47:30 are zero.
+
+Coefficient sets
+----------------
+
+A coefficient set is 192 bits, sent as three set words (index 0, 1, 2, each
+64 bits of the set in order):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6(3j+k) + 5 : 6(3j+k)
+     - R[j][k], Q4 signed
+   * - 54 + 7(4s+t) + 6 : 54 + 7(4s+t)
+     - c[s][t], Q5 signed, zero for t >= ``FFE_TAPS``
+   * - 138
+     - DFE table bank select
+   * - 191 : 139
+     - zero
+
+Set words 0 and 1 go into a holding register, and word 2 moves the whole set
+into the tile's next set at once, so no tile ever holds half a set.
+
+A table word carries eight entries, entry e at bits 8e+7 : 8e. Its index holds
+the bank in bit 3 and the word number w (0 to 5) in bits 2:0. Entry
+E = 16s + h lives in word E div 8, slot E mod 8.
+
+Block start in the tile
+-----------------------
+
+Every block starts from the same state. When the first word of a block enters,
+the tile copies its next set into a snapshot, and the first-word flag travels
+down the pipeline with the data. Each stage loads its coefficients from the
+snapshot when the flag reaches it, so the last words of the previous block
+finish with their own coefficients. In the same way the feed-forward delay line
+is loaded with zeros, the decision history with h = 0, and the correlation sums
+restart.
+
+Each tile holds two DFE table banks. The bank select of the snapshot chooses
+the bank for the whole block, and the select travels with the first-word flag.
+
+The tile resets its control state from its registered broadcast reset bit.
+Datapath registers have no reset.
+
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - Feeder
+     - input register, regrouping at the block phase, overlap repeat, writes
+       into 16 banks
+   * - Slot scheduler
+     - slot counter, block-complete bookkeeping, overflow
+   * - Lane interface
+     - 16:1 read select per tile, lane registers, equal stages for both columns
+   * - Decision collector
+     - unit writes into 8 banks, sums words to the adaptation engine
+   * - Output sequencer
+     - three units per cycle, FEC word and ``fec_valid``
+   * - Control
+     - register file, reset synchronizers and hold, commit and snapshot
+       handshakes, shadow, adaptation engine, trigonometric table, broadcast
+       words
+
+Broadcast
+---------
+
+The top sends one broadcast word per cycle, and both columns get it through the
+same number of stages. When block n starts, the engine sends the set of block
+n+1 two cycles later, as three consecutive set words. Every tile takes it into
+its next set, and the tile that starts block n+1 snapshots it at its first word.
+Two timing rules follow. Word 2 of block n+1's set must reach every tile before
+the first word of block n+1, which can come one slot later. That first word
+must in turn reach its tile no later than word 2 of block n+2's set, because a
+snapshot taken in the cycle in which the next set changes gets the old set.
+Both hold when the feed path from slot start to a tile and the broadcast path
+differ by a few cycles at most, and the RTL asserts both.
+
+Table words go out in the cycles between set words. A slot has 11 cycles and a
+set takes three, so a whole table of six words fits into one slot.
+
+Adaptation engine
+-----------------
+
+Adaptation counts started blocks, never cycles. The update from block m is
+released when block m+D-1 starts, so it applies from block m+D on, whatever
+slots were idle. Between block starts the engine precomputes the candidate (the
+state with the next update to release, and its matrix). At a block start it
+only swaps the candidate in and sends the three set words. Sums that arrive
+early wait in order.
+
+D is set by the slowest case, with no idle slot and block m in row 3. Block m
+starts in slot s, and its word 87 reaches row 3 in cycle 11s + F + 3 + 87. Its
+sums word leaves the tile L + 1 cycles later, crosses three tiles and C top
+stages, and the engine then needs P cycles for the candidate. All of this must
+be done by the start of block m+D-1 in cycle 11(s + D - 1), so
+
+  D = 1 + ceil((F + L + C + P + 94) / 11)
+
+where L is the tile latency given in the Tile section. With F = 3 (slot start
+to row 0's ``feed_s_in``), C = 2 (row 0's ``dec_s_out`` to the engine) and
+P = 12, all planned, D is 13 blocks (planned). The reference model derives D
+from the RTL's latencies and checks it.
+
+Commit rules
+------------
+
+The register file and the core are joined by one four-phase level handshake.
+
+1. The core copies every committed field into a shadow in one cycle. It does so
+   only when no earlier shadow is still waiting and the standby table bank is
+   free. It then raises the acknowledge. The copy is the commit point.
+2. After the copy, the shadow table is sent into the standby bank of every
+   tile.
+3. At the first block start n after the table was sent and the shadow matrix
+   was computed, the engine takes the shadow (angles, taps, steps, enables, and
+   the bank select of the standby bank). The commit's first block is N = n+1,
+   and COMMIT_BLOCK reads N from then on.
+4. Sums of blocks before N are discarded, and no update from them is released.
+5. A bank is refilled only when no block that selected it is unfinished. The
+   top tracks the last block that used the standby bank and waits for its sums
+   word.
+
+After a core reset, the top sends the default table into bank 0 and block 0's
+set (bank 0) before the first block can start. A commit that arrives before
+block 0 starts is applied to block 0. Its table goes into bank 1, set 0 is
+rebuilt with bank 1 and sent again, and block 0 waits for it. COMMIT_BLOCK then
+reads 0.
+
+For example, with no idle slot, a commit copied in cycle 1,000 has its table
+sent within one slot, say by cycle 1,015. If the next block start is block 93 in
+cycle 1,023, block 94 is the first to use the new table and coefficients, and
+every block from 94 until the next commit's block uses them.
+
+
+Clocks, resets and test
+=======================
+
+Clocks
+------
+
+``clk`` is the core clock at 1.0 GHz. ``cfg_clk`` runs the register port at
+100 MHz and is asynchronous to ``clk``. Only the top has ``cfg_clk``. In scan
+shift both clocks run at 100 MHz with ``scan_en`` high.
+
+``clk`` enters on the west edge, crosses the strip to the foot of the column
+channel and rises up the channel. At each row a tap buffer in the channel feeds
+the ``clk`` pins of both tiles of that row, which face the channel. Each tile
+has its own tree from its pin. The top's own registers are balanced against the
+tile insertion delay. The skew budget of 100 ps across the block is shared as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - Inside one tile
+     - 40 ps
+   * - Arrival at the eight tile clock pins
+     - 20 ps
+   * - Top registers against tile registers
+     - 30 ps
+   * - Margin
+     - 10 ps
+
+Each tile input has about 80 ps of delay from pin to flop, which holds the
+upward crossings at the fast corner against the arrival difference between
+rows.
+
+Resets
+------
+
+``rst_n`` (core) and ``cfg_rst_n`` (register port) are asynchronous assert and
+synchronous release, each through a two-stage reset synchronizer. The
+synchronizer output is registered once more in plain flops before it reaches
+any synchronous logic, so every other flop sees assertion on a clock edge. All
+resets apart from the synchronizer stages are synchronous, because no ASAP7
+scan flop has an asynchronous reset. In the register domain the commit request
+flop takes the reset one ``cfg_clk`` cycle before the register fields do.
+
+The internal core reset is held for 16 cycles (planned) after the synchronized
+release. That is long enough for the broadcast reset bit to reach row 3 and for
+every lane to empty, so no unit or sums word from before the reset reaches the
+collector after it. The top drives the broadcast reset bit for the whole time.
+
+A core reset alone clears the pipeline, the pointers and flags of both buffers,
+the slot counter, the overflow flag and the adaptation state, and drops any
+shadow. ``fec_valid`` is low and ``adc_valid`` is ignored from the second
+``clk`` edge after ``rst_n`` falls. The core then takes the defaults until the
+next commit. The register fields keep their values, but the core does not use
+them until they are committed. A commit that is not yet copied waits and is
+copied after the reset. The Interface document gives every case.
+
+A register reset alone returns every register to its default and leaves the
+running core untouched. The shadow, the engine and the tables in the tiles
+keep their values, and traffic continues without a gap.
+
+First accepted cycles
+---------------------
+
+Counting the first ``clk`` edge at which ``rst_n`` is sampled high as edge 1,
+the two synchronizer stages and the retiming flop release at edge 3. The hold
+follows, and then the top sends the six table words and three set words.
+``adc_valid`` is first taken at edge 30 (planned). Commit and snapshot
+handshakes are answered by the core from the first edge after the hold.
+
+Counting the first ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled high as
+edge 1, the register logic leaves reset at edge 3 and registers its first
+request at edge 4. ``cfg_ack`` rises at edge 5, and the master first samples an
+acknowledge at edge 6 (planned).
+
+A core reset does not stop the register port. Accesses to the read-write
+registers go on during it. A register reset does not touch ``adc_valid``, which
+is taken as before.
+
+Scan
+----
+
+Every flop apart from the synchronizer stages is a scan flop, and clock gates
+use the ICG cell with its test enable on ``scan_en``. There are ten chains.
+Chains 0 to 3 run up the west column through all four tiles and back down, and
+chains 4 to 7 do the same in the east column. Each tile carries four up
+segments and four down segments. The turnarounds sit in the north channel.
+Chains 8 and 9 hold the top's own flops. ``scan_en`` and ``clk`` come up the
+column channel unregistered.
+
+
+Floorplan
+=========
+
+The outline below is planned and will be redone from the first synthesis.
+
+Tile outline
+------------
+
+The planned cell count of the tile, at about 0.12 um\ :sup:`2` a cell, needs
+3,360 um\ :sup:`2` of cells. At the starting utilization of 56% that is about
+6,000 um\ :sup:`2`. The tile is 108.0 um wide and 55.08 um tall (planned), which
+is 5,949 um\ :sup:`2`, with a core inset of 1.08 um on every side. The height is
+204 rows of 0.27 um and the width 2,000 sites of 0.054 um.
+
+The tile routes to M6. Its south edge holds 503 pins and its north edge 397, on
+M5 tracks that are clear of the M5 straps. Every north pin lies at the same x as
+the south pin of the tile above that it meets. ``clk`` and ``scan_en`` are on M4
+on the inner edge, the one that faces the column channel.
+
+Die
+---
+
+The floorplan scripts compute the outline from the tile and SRAM sizes, so the
+values below follow from these rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Planned value
+   * - Margin
+     - whole sites and rows of at least 1 um, with the west tiles' pins on M5
+       tracks
+     - about 1.1 um
+   * - Column channel
+     - the widest on the site grid up to 10 um that puts the mirrored east
+       tiles' pins on the same M5 tracks as the west tiles' pins
+     - just under 10 um
+   * - Tile pitch in y
+     - tile height plus 10 um, rounded down to whole rows
+     - 65.07 um (channels of 9.99 um)
+   * - Strip
+     - the bands below, rounded up to whole rows
+     - 88.29 um
+   * - Die
+     - margins, strip, four tile rows with their channels, and two columns
+     - about 228 x 361 um
+
+The height is about 1.58 times the width. Every channel, including the one
+above the strip and the north channel above row 3, is at most 10 um. The north
+channel holds the turnarounds of the column scan chains and the ties of row 3's
+``dec_n_in``. The channel below each tile of rows 1 to 3 holds the ties of its
+unused ``feed_s_in`` lane 3. The top routes no signal over a tile.
+
+Strip
+-----
+
+The strip holds, from south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Least height
+     - Content
+   * - Pins and input stage
+     - 8.1 um
+     - input register, regrouping, output register
+   * - Macro row A
+     - 33.6 um
+     - feeder banks 0 to 7, decision banks 0 to 3
+   * - Gap
+     - 2.16 um
+     -
+   * - Macro row B
+     - 33.6 um
+     - feeder banks 8 to 15, decision banks 4 to 7
+   * - Lane interface
+     - 8.1 um
+     - 16:1 read selects, lane registers, collector
+
+Each macro row starts on a whole row that is also on an M4 track, so the
+macros' M4 pins are on tracks. The feeder macro (``fakeregfile_128x64``) is
+8.36 x 33.6 um and the decision macro (``fakeregfile_64x64``) 8.36 x 28.0 um.
+Both have their pins on M4 along one side edge and block M1 to M4. The core
+width is cut into six equal columns, four for feeder pairs and two for
+decision pairs. In each column a mirrored pair faces a shared pin channel, which
+takes the width that the two macros leave (about 21 um). The lanes pass over
+the macros on M5 to M7.
+
+Pins
+----
+
+The south edge holds 578 pins on M5, the ADC bus (433) under the four feeder
+columns and the FEC bus (145) under the two decision columns. The west edge
+holds 108 pins on M4 beside the strip. Each group is spread evenly at a whole
+number of tracks apart. The Pin order document gives the order.
+
+Power grid
+----------
+
+Both levels use M1 and M2 follow-pin rails, M5 straps 0.12 um wide and M6
+straps 0.288 um wide. The tile's M6 straps are its power pins. In the strip, M5
+straps over the macros connect to the macros' M4 supply pins.
+
+The top adds M7 straps (0.544 um wide, a pair every 10.8 um) over the whole
+block, which reach the M6 straps of the strip and of the tiles, an M8 mesh
+(1.6 um, a pair every 20 um) and an M9 mesh (1.6 um, a pair every 40 um). Over
+the tiles M7 carries only these straps. The mesh is fed from a bump array
+above the block. Each rail has a square array of bumps at a pitch of 40 um,
+centered on the die, and the VSS array is offset from the VDD array by half a
+pitch in both directions. The power scripts model each bump as a source point
+on M9, and the M9 straps of each rail run under its bump columns.
+
+Static IR drop is at most 3% of the supply in total, shared as 2.0% for the
+top (12.6 mV at 0.63 V, from the bumps to the tile pins and in the strip) and
+1.0% for the tile (6.3 mV, from its M6 pins to its cells). Each SRAM counts as
+3 mW, 72 mW for the 24. Power figures rest on typical-only SRAM views and are
+estimates.
+
+Layers and cells
+----------------
+
+Tiles route on M2 to M6 and the top on M2 to M7. M8 and M9 carry power only.
+SLVT cells are at most 32% of the cells in each partition, and LVT is free. The
+SRAMs carry a 10% derate because their views are typical-only.
+
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Core clock
+     - 1.0 GHz at SS, 0.63 V, 100 C, hold also at FF, uncertainty 30 ps setup
+       and 10 ps hold
+   * - Stage logic at SS
+     - about 800 ps with LVT scan flops (clock to Q 70 ps, setup 25 ps), 5% OCV
+   * - Multipliers
+     - one product per stage, its sum and rounding in the next
+   * - Decision loop
+     - one cycle, about 300 ps for the 16:1 select and its register
+   * - Tile crossings
+     - flop to flop, one stage, setup and hold at SS and FF with the skew
+       between rows
+   * - ADC bus
+     - input delay 400 ps
+   * - FEC bus
+     - output delay 450 ps
+   * - Register port
+     - 4.5 ns each way on ``cfg_clk``
