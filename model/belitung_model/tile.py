@@ -8,7 +8,7 @@ import numpy as np
 
 from .arithmetic import LEVELS, gray, round_shift, saturate, sign, sign_code, slice_level
 
-FFE_TAPS = 3
+FFE_TAPS = 4
 MAX_TAPS = 4
 BLOCK_TRIPLES = 264
 OVERLAP = 8

@@ -15,7 +15,7 @@ RAM_READ_LATENCY = 1
 
 # Lanes and tile
 LANE_OUT_STAGES = 1
-TILE_LATENCY = 16
+TILE_LATENCY = 10
 LANE_IN_STAGES = 1
 
 # Adaptation engine

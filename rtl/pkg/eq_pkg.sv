@@ -2,7 +2,7 @@
 package eq_pkg;
 
   // Feed-forward length, 2 to 4
-  localparam int FFE_TAPS = 3;
+  localparam int FFE_TAPS = 4;
 
   // Symbol and arithmetic widths
   localparam int SYMBOL_W   = 6;

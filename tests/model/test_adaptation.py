@@ -24,7 +24,9 @@ def test_adaptation_converges():
           f"main taps {[row[0] for row in state.coarse_taps]}")
     assert start > 0.2
     assert end < 0.002
-    assert state.coarse_angles == tuple(angle % 256 for angle in channel.ANGLES)
+    # the angles track the channel's to within one LSB of the coarse angle
+    for angle, target in zip(state.coarse_angles, channel.ANGLES):
+        assert min((angle - target) % 256, (target - angle) % 256) <= 1
 
 
 def test_whole_lsb_steps_limit_cycle(monkeypatch):

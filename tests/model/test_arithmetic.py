@@ -5,7 +5,7 @@ import numpy as np
 
 from belitung_model import engine, registers
 from belitung_model.arithmetic import gray, round_shift, saturate, sign, sign_code, slice_level
-from belitung_model.tile import dfe_entries, run_block
+from belitung_model.tile import FFE_TAPS, dfe_entries, run_block
 
 ZERO_TABLE = [[0] * 16] * 3
 UNIT_TAPS = [[32, 0, 0, 0]] * 3
@@ -38,9 +38,9 @@ def test_zero_line_counts_zero_as_positive():
 
     # every decision is level 2 (Gray 11), the error -8 against r = 0 counts as positive
     assert result.units == [(1 << 48) - 1] * 32
-    assert (result.ffe_sums[:, :3] == -256).all()
+    assert (result.ffe_sums[:, :FFE_TAPS] == -256).all()
     assert (result.rotation_sums == 0).all()
-    ffe_negative = sum(3 << (2 * (4 * s + t)) for s in range(3) for t in range(3))
+    ffe_negative = sum(3 << (2 * (4 * s + t)) for s in range(3) for t in range(FFE_TAPS))
     assert result.sums_word == ffe_negative
 
 
