@@ -1,0 +1,67 @@
+# Tiles and SRAMs
+source [file join [file dirname [info script]] plan.tcl]
+
+# Instances of the given masters, in the dictionary order of their names
+proc instances_of {masters} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lmap name [lsort -dictionary $names] {$block findInst $name}]
+}
+
+proc put {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Tiles: tile k sits in column k / 4 and row k mod 4, and the east column is mirrored so that
+# both columns turn their clock pins to the channel between them
+set tiles [instances_of eq_tile]
+if {[llength $tiles] != 2 * $::plan::rows} {
+  error "macros: expected [expr {2 * $::plan::rows}] tiles, found [llength $tiles]"
+}
+foreach tile $tiles {
+  if {![regexp {(\d+)$} [$tile getName] -> index]} {
+    error "macros: tile [$tile getName] has no index"
+  }
+  set column [expr {$index / $::plan::rows}]
+  set row [expr {$index % $::plan::rows}]
+  set y [expr {$::plan::tile_y0 + $row * $::plan::tile_pitch}]
+  if {$column == 0} {
+    put $tile $::plan::west_x $y R0
+  } else {
+    put $tile $::plan::east_x $y MY
+  }
+}
+
+# SRAM pairs: the west SRAM of a pair is mirrored, so that both pin edges face the pair's channel.
+# Feeder banks fill the western pair columns and decision banks the eastern ones, lower row first.
+proc place_pairs {rams first_column columns} {
+  set slot 0
+  foreach ram $rams {
+    set column [expr {$first_column + ($slot / 2) % $columns}]
+    set row [expr {$slot / (2 * $columns)}]
+    set y [expr {$row == 0 ? $::plan::ram_y0 : $::plan::ram_y1}]
+    set left [expr {$::plan::core_lx + $column * $::plan::pair_pitch}]
+    if {$slot % 2 == 0} {
+      put $ram $left $y MY
+    } else {
+      put $ram [expr {$left + $::plan::pair_pitch - [[$ram getMaster] getWidth] / double($::plan::dbu)}] $y R0
+    }
+    incr slot
+  }
+}
+
+set feed_rams [instances_of fakeregfile_128x64]
+set dec_rams [instances_of fakeregfile_64x64]
+set feed_columns $::plan::feed_columns
+set dec_columns [expr {$::plan::pair_columns - $feed_columns}]
+if {[llength $feed_rams] != 4 * $feed_columns || [llength $dec_rams] != 4 * $dec_columns} {
+  error "macros: expected [expr {4 * $feed_columns}] feeder and [expr {4 * $dec_columns}] decision SRAMs"
+}
+place_pairs $feed_rams 0 $feed_columns
+place_pairs $dec_rams $feed_columns $dec_columns

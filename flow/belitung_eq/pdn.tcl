@@ -1,0 +1,67 @@
+# Power grid: cell rails, M5 and M6 in the strip, M7 straps over everything, M8 and M9 mesh
+# under the bumps
+source [file join [file dirname [info script]] plan.tcl]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Mesh sizes
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 20.0
+set m9_width 1.6
+set m9_pitch $::plan::bump_pitch
+
+# M9 straps of each rail run under its bump columns, starting from the westmost column
+set vdd_bump_x [lindex [::plan::bumps VDD] 0 0]
+set vss_bump_x [lindex [::plan::bumps VSS] 0 0]
+if {$vss_bump_x < $vdd_bump_x} {
+  set m9_first GROUND
+  set m9_offset [expr {$vss_bump_x - $::plan::core_lx}]
+} else {
+  set m9_first POWER
+  set m9_offset [expr {$vdd_bump_x - $::plan::core_lx}]
+}
+set bump_file [open $::env(REPORTS_DIR)/bumps.csv w]
+puts $bump_file "net,x_um,y_um"
+foreach net {VDD VSS} {
+  foreach point [::plan::bumps $net] {
+    puts $bump_file [format "%s,%.3f,%.3f" $net {*}$point]
+  }
+}
+close $bump_file
+puts "Bumps: [llength [::plan::bumps VDD]] VDD and [llength [::plan::bumps VSS]] VSS at $::plan::bump_pitch um per rail"
+
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset $m9_offset -starts_with $m9_first -extend_to_boundary
+
+# Vias: V6 and V8 cuts at a wider pitch than the generator's, which the rule deck refuses
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles: the M7 straps land on each tile's M6 grid
+define_pdn_grid -name tile -macro -cells eq_tile -voltage_domains CORE -halo 0
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: their supply pins are M4 bars across the macro, reached by M5 straps over it
+define_pdn_grid -name ram -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -voltage_domains CORE \
+  -halo 0
+add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid ram -layers {M4 M5}
+add_pdn_connect -grid ram -layers {M5 M6}
