@@ -1,0 +1,37 @@
+# The equalizer tile, hardened once and placed eight times
+include = "signoff/eq_tile.limits.toml"
+design = "designs/eq_tile.json"
+patience = 2
+
+[files]
+synth = "build/eq_tile/signoff/synth.v"
+def = "build/eq_tile/signoff/final.def"
+gds = "build/eq_tile/signoff/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eq_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eq_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_up_out*", "scan_dn_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched during layout"
+
+# Port budgets of the tile, derived from the top's timing in the tile's SDC: every port but the
+# clock and scan enable is one end of a flop-to-flop crossing between tiles through 10 um of channel
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.003, 0.54]
+output_ns = [-0.022, 0.485]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
