@@ -86,7 +86,8 @@ def simulate(valid):
 
         # feeder writes
         words = planned.get(cycle, []) if overflow_cycle is None else []
-        if any(_overruns(word, cycle, starts) for word in words):
+        check_cycle = cycle - timing.INPUT_STAGES + timing.CHECK_STAGES
+        if any(_overruns(word, check_cycle, starts) for word in words):
             overflow_cycle = cycle - timing.INPUT_STAGES
             words = []
         if words:
