@@ -260,6 +260,6 @@ module eq_error_pack
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(unit_done && step_last));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(unit_done && step_last));
 
 endmodule

@@ -484,11 +484,11 @@ module eq_adapt_engine
   );
 
   // Checks
-  assert property (@(posedge clk) disable iff (reset) block_start |-> set_ready || phase == HOLDING);
-  assert property (@(posedge clk) disable iff (reset) block_start |-> block_number == blocks_started);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) block_start |-> set_ready || phase == HOLDING);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) block_start |-> block_number == blocks_started);
   // A release that finds no candidate stalls the next set; the model's D should never let it happen
-  assert property (@(posedge clk) disable iff (reset) event_now && release_due && !shadow_ready |-> cand_valid);
-  assert property (@(posedge clk) disable iff (reset) send_go |-> !set_done);
-  assert property (@(posedge clk) disable iff (reset) unit_start |-> !unit_busy);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) event_now && release_due && !shadow_ready |-> cand_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) send_go |-> !set_done);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) unit_start |-> !unit_busy);
 
 endmodule

@@ -85,7 +85,7 @@ module eq_collector
     assign block           = (unit[k] == '0) ? next_block[k] : unit_block[k];
     assign unit_address[k] = {block, unit[k][4:3]};
 
-    a_sums_after_last: assert property (@(posedge clk) disable iff (core_rst)
+    a_sums_after_last: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       lane_sums[k] |-> unit[k] == '0);
   end
 
@@ -109,7 +109,7 @@ module eq_collector
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_bank_check
-    a_one_writer: assert property (@(posedge clk) disable iff (core_rst)
+    a_one_writer: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       $onehot0(hit[b]));
   end
 
@@ -133,7 +133,7 @@ module eq_collector
     end
   end
 
-  a_one_done: assert property (@(posedge clk) disable iff (core_rst)
+  a_one_done: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     $onehot0(last_unit));
 
   // Sums words
@@ -165,9 +165,9 @@ module eq_collector
     end
   end
 
-  a_one_sums: assert property (@(posedge clk) disable iff (core_rst)
+  a_one_sums: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     $onehot0(lane_sums));
-  a_sums_order: assert property (@(posedge clk) disable iff (core_rst)
+  a_sums_order: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     |lane_sums |-> sums_tile_block == (sums_block[3:0] + (sums_valid ? 4'd1 : 4'd0)));
 
 endmodule

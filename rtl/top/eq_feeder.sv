@@ -224,9 +224,9 @@ module eq_feeder
   end
 
   // Checks
-  a_release_written: assert property (@(posedge clk) disable iff (core_rst)
+  a_release_written: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     release_block |-> occupied >= 12'(WORDS_PER_BLOCK));
-  a_occupied_bound: assert property (@(posedge clk) disable iff (core_rst)
+  a_occupied_bound: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     occupied <= 12'(BUFFER_WORDS));
 
 endmodule

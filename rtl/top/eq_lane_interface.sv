@@ -65,9 +65,9 @@ module eq_lane_interface
       end
     end
 
-    a_position: assert property (@(posedge clk) disable iff (core_rst)
+    a_position: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       active[k] |-> buffer_word[k][2:0] == position(k) + cycle_phase);
-    a_no_restart: assert property (@(posedge clk) disable iff (core_rst)
+    a_no_restart: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       load |-> !active[k] || word[k] == 7'(WORDS_PER_BLOCK - 1));
   end
 
@@ -86,7 +86,7 @@ module eq_lane_interface
     end
   end
 
-  a_one_release: assert property (@(posedge clk) disable iff (core_rst)
+  a_one_release: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     $onehot0(last_word));
 
   // Address rotation

@@ -127,9 +127,9 @@ module eq_output_sequencer
   end
 
   // Checks
-  a_done_before_stored: assert property (@(posedge clk) disable iff (core_rst)
+  a_done_before_stored: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     done_ahead <= stored_ahead);
-  a_buffer_room: assert property (@(posedge clk) disable iff (core_rst)
+  a_buffer_room: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     done_ahead < 6'd16);
 
 endmodule

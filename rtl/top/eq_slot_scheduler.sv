@@ -99,7 +99,7 @@ module eq_slot_scheduler
   end
 
   // Checks
-  a_waiting_bound: assert property (@(posedge clk) disable iff (core_rst)
+  a_waiting_bound: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     waiting <= 6'd24);
 
 endmodule
