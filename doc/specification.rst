@@ -284,8 +284,11 @@ stored are finished and sent. The sticky flag STATUS.overflow is set and stays
 set until a core reset, and ``adc_valid`` is ignored until then.
 
 At 24 triples in every cycle from the first accepted cycle, the first overrun
-comes in cycle 5,050 (planned, the reference model gives the exact cycle), when
-a word of block 473 would overwrite block 449. At the line rate it never comes.
+comes in input cycle 4,610, counted from the first accepted cycle as cycle 0.
+The input word of that cycle would complete words of block 432, and the first of
+them would overwrite a word of block 408, which is still being read. Blocks 0 to
+431 are stored and sent. The reference model computes this cycle and the RTL
+reproduces it. At the line rate the overrun never comes.
 
 The last FEC word of the last stored block can share one or two units (8 or 16
 triples) with the dropped block. Those units are sent as zero. For block n this
@@ -306,7 +309,7 @@ Data flows from south to north through five units, one per file:
    48-bit units.
 
 The tile latency, from a word on ``feed_s_in`` lane 0 to the unit that it
-completes on ``dec_s_out`` lane 0, is 16 cycles (planned). The sums word of a
+completes on ``dec_s_out`` lane 0, is 10 cycles. The sums word of a
 block leaves one cycle after unit 31.
 
 Lanes
@@ -442,10 +445,10 @@ be done by the start of block m+D-1 in cycle 11(s + D - 1), so
 
   D = 1 + ceil((F + L + C + P + 94) / 11)
 
-where L is the tile latency given in the Tile section. With F = 3 (slot start
-to row 0's ``feed_s_in``), C = 2 (row 0's ``dec_s_out`` to the engine) and
-P = 12, all planned, D is 13 blocks (planned). The reference model derives D
-from the RTL's latencies and checks it.
+where L is the tile latency given in the Tile section. With F = 5 (slot start
+to row 0's ``feed_s_in``), C = 3 (row 0's ``dec_s_out`` to the engine's sums
+buffer) and P = 11 (the engine's candidate), D is 13 blocks. The reference
+model derives D from the same latencies and checks it.
 
 Commit rules
 ------------
@@ -524,15 +527,16 @@ resets apart from the synchronizer stages are synchronous, because no ASAP7
 scan flop has an asynchronous reset. In the register domain the commit request
 flop takes the reset one ``cfg_clk`` cycle before the register fields do.
 
-The internal core reset is held for 16 cycles (planned) after the synchronized
+The internal core reset is held for 32 cycles after the synchronized
 release. That is long enough for the broadcast reset bit to reach row 3 and for
 every lane to empty, so no unit or sums word from before the reset reaches the
 collector after it. The top drives the broadcast reset bit for the whole time.
 
 A core reset alone clears the pipeline, the pointers and flags of both buffers,
 the slot counter, the overflow flag and the adaptation state, and drops any
-shadow. ``fec_valid`` is low and ``adc_valid`` is ignored from the second
-``clk`` edge after ``rst_n`` falls. The core then takes the defaults until the
+shadow. Because the synchronizer output is registered once more, ``fec_valid``
+is low and ``adc_valid`` is ignored from the third ``clk`` edge after ``rst_n``
+falls, and one FEC word can still leave in the two cycles before that. The core then takes the defaults until the
 next commit. The register fields keep their values, but the core does not use
 them until they are committed. A commit that is not yet copied waits and is
 copied after the reset. The Interface document gives every case.
@@ -547,13 +551,13 @@ First accepted cycles
 Counting the first ``clk`` edge at which ``rst_n`` is sampled high as edge 1,
 the two synchronizer stages and the retiming flop release at edge 3. The hold
 follows, and then the top sends the six table words and three set words.
-``adc_valid`` is first taken at edge 30 (planned). Commit and snapshot
+``adc_valid`` is first taken at edge 47. Commit and snapshot
 handshakes are answered by the core from the first edge after the hold.
 
 Counting the first ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled high as
 edge 1, the register logic leaves reset at edge 3 and registers its first
 request at edge 4. ``cfg_ack`` rises at edge 5, and the master first samples an
-acknowledge at edge 6 (planned).
+acknowledge at edge 6.
 
 A core reset does not stop the register port. Accesses to the read-write
 registers go on during it. A register reset does not touch ``adc_valid``, which
