@@ -1,0 +1,69 @@
+# belitung-eq: model, bench, layout of both levels and sign-off
+#   make ci         what continuous integration runs
+#   make signoff    every level from RTL to sign-off (outside CI)
+# build/ is a link to a folder outside the checkout. Stages are redone when the content of
+# their inputs changes (tools/flow.mk keeps a digest of each stage's inputs).
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+NUM_CORES ?= 6
+SIGNOFF_CORES ?= 8
+FLOW := $(MAKE) --no-print-directory -f tools/flow.mk NUM_CORES=$(NUM_CORES)
+
+.PHONY: ci model flow-tests bench design-checks tile-place tile-equivalence tile-early tile-check \
+        top-synth top-place top-early top-check vt-share signoff clean
+
+ci: model flow-tests design-checks tile-place tile-equivalence tile-check tile-early top-early vt-share
+
+# Reference model and its proofs
+model:
+	python3 -m pytest -q tests/model
+
+flow-tests:
+	python3 -m pytest -q tests/flow
+
+# Testbench, every run in Verilator and in the four-state simulator
+bench:
+	sh tests/bench/run.sh all
+
+include tools/bench.mk
+
+# Sources, bench and lock against each level's sign-off configuration
+design-checks:
+	signoff run signoff/eq_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-design-eq_tile
+	signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-design-belitung_eq
+
+# Tile through placement
+tile-place:
+	$(FLOW) LEVEL=eq_tile place
+
+tile-equivalence: tile-place
+	$(FLOW) LEVEL=eq_tile equivalence
+
+tile-early: tile-place
+	$(FLOW) LEVEL=eq_tile early
+
+tile-check: tile-place
+	$(FLOW) LEVEL=eq_tile check-floorplan
+
+# Top, with the tile as a hardened block
+top-synth:
+	$(FLOW) LEVEL=belitung_eq synth
+
+top-place: tile-place
+	$(FLOW) LEVEL=belitung_eq place
+
+top-early: top-synth
+	cd . && signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) --early build/belitung_eq/results/asap7/belitung_eq/base/1_2_yosys.v \
+	  --out build/signoff-early-belitung_eq
+
+top-check: top-place
+	$(FLOW) LEVEL=belitung_eq check-floorplan
+
+# Share of SLVT cells in each placed partition
+vt-share: tile-place
+	python3 scripts/vt_share.py --limit 32 build/eq_tile/placed.v
+
+clean:
+	rm -rf build/*
