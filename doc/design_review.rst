@@ -26,7 +26,8 @@ from a second review of the changed plan.
      - The next set is copied into a snapshot at the first word. The
        first-word flag travels with the data, and each stage loads its
        coefficients and restarts its sums when the flag reaches it.
-     - Full-rate run with adaptation on, every unit compared with the model.
+     - Bench runs ``workload`` and ``vectors`` (full rate, adaptation on,
+       every FEC word compared with the model).
    * - R2
      - serious
      - Nothing loads the delay line or the decision history at a block's first
@@ -35,8 +36,9 @@ from a second review of the changed plan.
        the valid pattern.
      - At the first word the delay line is zero, the history is 0 and the sums
        restart.
-     - Gate simulation from random and all-ones starts, the four-state check
-       after reset, and a line-rate run with idle slots.
+     - Bench run ``line_rate`` with idle slots, and every run in the
+       four-state simulator. Gate simulation from random and all-ones starts
+       is part of sign-off and has not run yet.
    * - R3
      - serious
      - With 23 of 24 input words valid, slot 90 is idle. An update released a
@@ -44,7 +46,8 @@ from a second review of the changed plan.
        every 85 blocks.
      - Updates are released by counting started blocks, at block m+D-1, with
        D derived for row 3 and no idle slot.
-     - Line-rate run with idle slots and adaptation on, and a sparse-input run.
+     - Bench runs ``line_rate`` and ``sparse``, adaptation on, against the
+       model.
    * - R4
      - serious
      - A set loaded for the tile that should run block 89 is used on block 88
@@ -53,7 +56,8 @@ from a second review of the changed plan.
      - Block n+1's set goes out two cycles after block n starts, on 64-bit
        chains in three words, and the tile that starts the block snapshots it.
        The table goes ahead into a staging copy.
-     - Mid-traffic commit with idle slots, followed through COMMIT_BLOCK.
+     - Bench run ``commit`` (three commits with frequent idle slots,
+       followed through COMMIT_BLOCK).
    * - R5
      - serious
      - A register reset or a second table write two cycles after a commit
@@ -62,48 +66,53 @@ from a second review of the changed plan.
      - One four-phase level handshake. The core copies every field in one
        cycle, the acknowledge waits for the copy, writes wait, and a register
        reset before the copy drops the commit.
-     - Register reset during a commit, register write during a commit, and
-       each reset alone in mid-traffic.
+     - Bench runs ``commit_race``, ``cfg_reset`` and ``core_reset``.
    * - R6
      - serious
      - 85 + 10 + 4 x 55 + 3 x 10 = 345 um fills the die height, so the column
        scan chains cannot turn round and row 3's decision inputs float.
      - A channel of just under 10 um above each column holds the turnarounds
        and ties.
-     - Top routing with no opens, scan shift through every chain, and the
-       floorplan check of the north channel.
+     - The top's floorplan check (north channel, ties, zero-offset nets).
+       Top routing and the scan shift simulation have not run yet.
    * - R7
      - minor
      - With scan flops at SS, about 820 ps of a 1 ns cycle is left for logic,
        so a product stage filled to 850 ps misses.
      - Stage budget of 800 ps with LVT scan flops.
-     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty
+       (the run records of both levels).
    * - R8
      - minor
      - At full input rate the first overrun comes after about 5,000 to 5,400
        cycles, not 4,500, so a test written to the first figure fails.
      - The model computes the cycle and the specification gives it once.
-     - Overflow run that checks the sticky flag at that cycle.
+     - Bench run ``overflow``: the flag is clear after input cycle 4,609 and
+       set at 4,610, with 432 blocks sent. The review's own estimate of 5,000
+       to 5,400 was also high.
    * - R9
      - minor
      - The last FEC word of block n can hold units of block n+1. If an overflow
        drops block n+1, 8 or 16 triples of block n never leave.
      - Those units are sent as zero.
-     - Overflow run that checks the last word.
+     - Model test of the zero units. No full-rate input pattern reaches the
+       case in the RTL, because every overrun found stores a multiple of three
+       blocks, so the bench run ``overflow`` cannot show it. This is an open
+       gap in the bench.
    * - R10
      - minor
      - A one-cycle core reset lets units and sums from before it reach the
        collector after it.
      - The internal core reset is held until the reset bit has reached row 3
        and the lanes are empty.
-     - One-cycle reset pulse in mid-traffic, then input in the first accepted
-       cycle.
+     - Bench run ``reset_pulse``, with input from the first accepted cycle.
    * - R11
      - minor
      - No ASAP7 scan flop has an asynchronous reset, so scan insertion has no
        cell for such flops.
      - Synchronous resets everywhere apart from the synchronizer stages.
-     - Scan check finds no plain flop beyond the synchronizer stages.
+     - The floorplan check of each level counts scan flops and finds no
+       plain flop beyond the synchronizer stages.
    * - S1
      - serious
      - A table committed for block N reaches only the tile of block N if each
@@ -114,9 +123,8 @@ from a second review of the changed plan.
      - Two table banks in every tile and a bank select in every set. A bank is
        refilled only when no unfinished block selects it, and the commit's copy
        waits for that.
-     - Two commits in quick succession in mid-traffic, with an input pause
-       before N, every block compared with the model, and the assertion that
-       no bank is refilled while a block selects it.
+     - Bench run ``double_commit`` (two commits in quick succession with
+       different tables, every block compared with the model).
    * - S2
      - serious
      - The register reset falls just before the edge at which a commit request
@@ -127,8 +135,10 @@ from a second review of the changed plan.
      - Each synchronized reset is registered once more in plain flops, so
        every synchronous flop sees assertion on a clock edge. The commit
        request clears one register cycle before the fields.
-     - Register reset in the cycle in which a commit request rises, and the
-       clock-domain crossing check of the reset paths.
+     - Bench run ``commit_race`` (register reset during and just after a
+       commit). Simulation has no reset skew, so the retiming itself rests on
+       the structure and on the crossing check of sign-off, which has not run
+       yet.
    * - S3
      - serious
      - After a core reset the tiles keep their old next set and table, and
@@ -138,8 +148,8 @@ from a second review of the changed plan.
      - After each core reset the top sends the default table and block 0's
        set before input is enabled. A commit that arrives before block 0
        starts rebuilds and resends set 0.
-     - Core reset alone in mid-traffic after a non-default commit, a commit
-       before the first input, and the four-state check after reset.
+     - Bench runs ``reset_defaults`` and ``core_reset`` (a commit during the
+       reset applies from block 0).
 
 The reviewers found these parts sound: the throughput of 23.27 triples per
 cycle, at most 11 feeder writes per cycle on distinct banks, the feeder read
