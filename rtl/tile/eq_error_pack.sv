@@ -228,15 +228,18 @@ module eq_error_pack
   assign position  = 3'(word_index[2:0] * 3'd3);
   assign unit_done = decisions_valid && word_index >= WORD_W'(5) && position >= 3'd5;
 
+  // Each slot picks its triple by comparison, with constant part-selects only, so that
+  // every reader of the RTL builds the same select.
   always_comb begin
     for (int k = 0; k < UNIT_SYMBOLS; k++) begin
       slot_next[k] = slot[k];
       unit_word[STREAMS*2*k +: STREAMS*2] = slot[k];
-    end
-    for (int q = 0; q < TRIPLES_PER_WORD; q++) begin
-      slot_next[3'(position + 3'(q))] = gray[q];
-      if (int'(position) + q < UNIT_SYMBOLS)
-        unit_word[STREAMS*2*(int'(position) + q) +: STREAMS*2] = gray[q];
+      for (int q = 0; q < TRIPLES_PER_WORD; q++) begin
+        if (3'(position + 3'(q)) == 3'(k))
+          slot_next[k] = gray[q];
+        if ({1'b0, position} + 4'(q) == 4'(k))
+          unit_word[STREAMS*2*k +: STREAMS*2] = gray[q];
+      end
     end
   end
 
