@@ -831,6 +831,9 @@ module belitung_tb;
     c = channel_config(2, 1);
     c.dfe[1][5] = 8'h20;
     c.dfe[2][10] = 8'hE0;
+
+    // The tap step stays set with the tap enable off, so the taps must hold
+    c.ffe_en = 1'b0;
     commit_config(c);
     wait_cycles(500);
     source = RANDOM;
