@@ -9,8 +9,11 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Scan enable is held low in functional mode
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable is held low in functional mode. The flow sets SCAN_EN_FREE to leave it free, so
+# that placement and repair also see the shift paths and pad them for hold.
+if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -50,12 +53,20 @@ set_output_delay {*}$cfg_edge -max 4500 $cfg_outputs
 set_output_delay {*}$cfg_edge -min 0 $cfg_outputs
 
 # Scan chains
-# scan_in only reaches scan inputs that scan_en keeps deselected here, but both scan buses keep
-# the data buses' budgets so that no endpoint is left unconstrained.
-set_input_delay {*}$core_edge -max 400 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 450 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+# scan_in only reaches scan inputs that scan_en keeps deselected here, but the scan ports keep
+# budgets so that no endpoint is left unconstrained. Chains 0 to 8 shift on clk and take the data
+# buses' budgets. Chain 9 holds the register port's flops, so it shifts on cfg_clk and takes the
+# register port's budgets.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core_edge -max 400 $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_output_delay {*}$core_edge -max 450 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_input_delay {*}$cfg_edge -max 4500 [get_ports {scan_in[9]}]
+set_input_delay {*}$cfg_edge -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$cfg_edge -max 4500 [get_ports {scan_out[9]}]
+set_output_delay {*}$cfg_edge -min 0 [get_ports {scan_out[9]}]
 
 # Resets
 # rst_n asserts asynchronously at the core reset synchronizer and is released through it, so it has

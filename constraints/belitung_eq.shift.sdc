@@ -32,10 +32,17 @@ set core_edge [at_mean_arrival clk]
 set cfg_edge [at_mean_arrival cfg_clk]
 
 # Scan chains
-set_input_delay {*}$core_edge -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+# Chains 0 to 8 shift on clk. Chain 9 holds the register port's flops and shifts on cfg_clk.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core_edge -max 4000 $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_output_delay {*}$core_edge -max 4000 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_input_delay {*}$cfg_edge -max 4000 [get_ports {scan_in[9]}]
+set_input_delay {*}$cfg_edge -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$cfg_edge -max 4000 [get_ports {scan_out[9]}]
+set_output_delay {*}$cfg_edge -min 0 [get_ports {scan_out[9]}]
 
 # ADC-side bus
 set adc_inputs [get_ports {adc_data[*] adc_valid}]

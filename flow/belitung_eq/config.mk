@@ -10,16 +10,19 @@ export VERILOG_FILES = $(BELITUNG_ROOT)/rtl/pkg/eq_pkg.sv \
                        $(sort $(wildcard $(BELITUNG_ROOT)/rtl/lib/*.sv)) \
                        $(sort $(wildcard $(BELITUNG_ROOT)/rtl/top/*.sv))
 export SDC_FILE = $(BELITUNG_ROOT)/constraints/belitung_eq.func.sdc
+export SHIFT_SDC_FILE = $(BELITUNG_ROOT)/constraints/belitung_eq.shift.sdc
 
-# The flow drops SDC_FILE before the clock tree, and the SDC is read again after it
-export FUNC_SDC_FILE = $(SDC_FILE)
-
-# Hardened tile, from the tile's own run
-export TILE_DIR ?= $(BELITUNG_ROOT)/build/eq_tile
-export TILE_LEF ?= $(TILE_DIR)/eq_tile.lef
-export TILE_GDS ?= $(TILE_DIR)/eq_tile.gds
-export TILE_SLOW_LIB ?= $(TILE_DIR)/eq_tile_slow.lib
-export TILE_FAST_LIB ?= $(TILE_DIR)/eq_tile_fast.lib
+# Hardened tile. Its views come from the tile's own run; until that run has finished writing them,
+# the build folder holds stand-ins made from the placed tile.
+TILE_RUN_VIEWS := $(BELITUNG_ROOT)/build/eq_tile/views
+TILE_STANDIN_VIEWS := $(BELITUNG_ROOT)/build/belitung_eq/standin
+TILE_VIEW_FILES = eq_tile.lef eq_tile_ss.lib eq_tile_ff.lib views.stamp
+export TILE_DIR ?= $(if $(filter 4,$(words $(wildcard $(addprefix $(TILE_RUN_VIEWS)/,$(TILE_VIEW_FILES))))),$(TILE_RUN_VIEWS),$(TILE_STANDIN_VIEWS))
+export TILE_LEF = $(TILE_DIR)/eq_tile.lef
+export TILE_GDS = $(TILE_DIR)/eq_tile.gds
+export TILE_SLOW_LIB = $(TILE_DIR)/eq_tile_ss.lib
+export TILE_FAST_LIB = $(TILE_DIR)/eq_tile_ff.lib
+export SYNTH_BLACKBOXES = eq_tile
 
 # SRAMs, with typical views only
 RAM_MASTERS = fakeregfile_128x64 fakeregfile_64x64
@@ -31,7 +34,13 @@ export ADDITIONAL_LIBS = $(TILE_SLOW_LIB) $(RAM_LIBS)
 export ADDITIONAL_GDS = $(TILE_GDS)
 
 # Cells and corners
-export ASAP7_USE_VT = LVT RVT
+# LVT comes first, so it gives the flops, clock buffers, ties and taps. Every flop but the reset
+# synchronizer stages must have a scan twin (SDFHx1), so only the LVT DFFHQNx1 is left of the
+# plain flops, and DFFASRHQNx1 serves the two asynchronous-reset synchronizers.
+export ASAP7_USE_VT = LVT SLVT RVT
+export DESIGN_DONT_USE_CELLS = DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFL* DHLx* DLLx* \
+                              DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_SL \
+                              DFFASRHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_SL
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(RAM_LIBS)
@@ -44,6 +53,16 @@ export MACRO_PLACEMENT_TCL = $(BELITUNG_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+
+# Scan
+# The reset synchronizers and the two-stage synchronizers of the handshakes stay plain flops. The
+# chains are stitched once a first placement has put the flops in place.
+export SCAN_ENABLE = scan_en
+export SCAN_OUTPUTS = scan_out
+export SYNCHRONIZER_INSTANCES = u_control.u_*_sync.*
+export POST_FLOORPLAN_TCL = $(BELITUNG_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BELITUNG_FLOW)/scan_stitch.tcl
+export EQUIVALENCE_CLOCKS = clk cfg_clk
 
 # Power grid
 export PDN_TCL = $(BELITUNG_FLOW)/pdn.tcl
@@ -59,3 +78,6 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(BELITUNG_FLOW)/routing.tcl
+
+# Clock tree and routing
+include $(BELITUNG_FLOW)/closing.mk

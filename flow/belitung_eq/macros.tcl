@@ -65,3 +65,22 @@ if {[llength $feed_rams] != 4 * $feed_columns || [llength $dec_rams] != 4 * $dec
 }
 place_pairs $feed_rams 0 $feed_columns
 place_pairs $dec_rams $feed_columns $dec_columns
+
+# Channels
+# Left open, the placer filled the channels between the tiles with control logic drawn to the
+# broadcast pins, and the router then crossed the tiles on M7 and could not leave the column
+# channel. Soft blockages keep global placement out of the column channel and of the channels
+# above rows 0 to 3, and still let the tiles' clock and scan enable buffers legalize there. The
+# ties in these channels are fixed before the timing-driven placement.
+proc soft_blockage {x_low y_low x_high y_high} {
+  set dbu $::plan::dbu
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($x_low * $dbu)}] \
+    [expr {round($y_low * $dbu)}] [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]]
+  $blockage setSoft
+}
+
+soft_blockage [expr {$::plan::west_x + $::plan::tile_w}] $::plan::strip_top $::plan::east_x $::plan::core_uy
+for {set row 0} {$row < $::plan::rows} {incr row} {
+  set bottom [expr {$::plan::tile_y0 + $row * $::plan::tile_pitch + $::plan::tile_h}]
+  soft_blockage $::plan::core_lx $bottom $::plan::core_ux [expr {$bottom + $::plan::channel_y}]
+}

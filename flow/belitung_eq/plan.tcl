@@ -64,8 +64,12 @@ namespace eval ::plan {
   variable m5_offset 0.012
 
   # Channels between tiles, between the columns, above the strip and above row 3
+  # Tile rows stand on a grid of whole cell rows and whole M4 tracks (2.16 um), so that the
+  # tiles' clock and scan enable pins lie on the top's M4 tracks. With 0.27 um alone every other
+  # row of tiles had its M4 pins half a track off, and the router found no access to them.
   variable channel_max 10.0
-  variable tile_pitch [floor_to [expr {$tile_h + $channel_max}] $row_h]
+  variable tile_step [expr {8 * $row_h}]
+  variable tile_pitch [floor_to [expr {$tile_h + $channel_max}] $tile_step]
   variable channel_y [expr {$tile_pitch - $tile_h}]
 
   # Strip bands, south to north: I/O and bank write registers, two SRAM rows, lane registers.
@@ -106,7 +110,7 @@ namespace eval ::plan {
   }
   variable ram_y0 [ram_y [expr {$core_ly + $pin_band}]]
   variable ram_y1 [ram_y [expr {$ram_y0 + $ram_h + $ram_gap}]]
-  variable strip_top [ceil_to [expr {$ram_y1 + $ram_h + $lane_band}] $row_h]
+  variable strip_top [expr {[ceil_to [expr {$ram_y1 + $ram_h + $lane_band + $channel_y}] $tile_step] - $channel_y}]
   variable strip_h [expr {$strip_top - $core_ly}]
 
   # Tile rows: row r of both columns
