@@ -40,9 +40,8 @@ export ADDITIONAL_LEFS := $(call orfs_value,ADDITIONAL_LEFS)
 export SCAN_EN_FREE := 1
 
 # laypnr aims all steps at sign-off (set_signoff_aim); its own settings are in a hook
-ORFS := $(ORFS_BASE) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
-        "DONT_USE_CELLS=$(ALL_DONT_USE)" PNR_AIM=1 \
-        PRE_FLOORPLAN_TCL=$(TOOLS)/hooks/pnr_settings.tcl \
+ORFS_SETTINGS := "DONT_USE_CELLS=$(ALL_DONT_USE)" PNR_AIM=1 PRE_FLOORPLAN_TCL=$(TOOLS)/hooks/pnr_settings.tcl
+ORFS := $(ORFS_BASE) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) $(ORFS_SETTINGS) \
         -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 empty :=
@@ -54,21 +53,54 @@ SCAN_ENABLE ?= scan_en
 EQUIVALENCE_CLOCKS ?= clk
 
 .PHONY: synth floorplan global-place place placed-def report-placed equivalence early check-floorplan \
-        clean-layout clean-level FORCE
+        cts grt route eco final gds views picture report-cts report-grt report-route report-eco \
+        report-final clean-layout clean-level FORCE
 
 # Each stage is redone when the content of its inputs changes. The make flow follows file times
 # alone and is given the netlist with -o, so a stale layout is removed here.
+# Stages after placement are judged by the values of their own variables and the content of the
+# files that these name; a level sets them in a file that its config.mk includes, so that they do
+# not touch the placement.
+CTS_VARIABLES := PRE_CTS_TCL POST_CTS_TCL CTS_ARGS CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+                 CTS_BUF_DISTANCE CLOCK_WIRE_LAYER SKIP_CTS_REPAIR_TIMING CLOCK_TREE_SDC_FILE CORNERS \
+                 SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+GRT_VARIABLES := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL FASTROUTE_TCL GLOBAL_ROUTE_ARGS \
+                 MIN_CLK_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+                 MAX_REPAIR_ANTENNAS_ITER_GRT
+ROUTE_VARIABLES := PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS \
+                   DETAILED_ROUTE_END_ITERATION FILL_CELLS PRE_FILLCELL_TCL POST_FILLCELL_TCL
+ECO_VARIABLES := ECO_TCL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+FINAL_VARIABLES := PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
+VIEWS_VARIABLES := VIEWS_SDC_FILE
+LATE_STAGES := CTS GRT ROUTE ECO FINAL VIEWS
+stage_text = $(foreach variable,$($(1)_VARIABLES),$(variable)=$($(variable)))
+stage_files = $(sort $(wildcard $(foreach variable,$($(1)_VARIABLES),$($(variable)))))
+LATE_FILES := $(foreach stage,$(LATE_STAGES),$(call stage_files,$(stage)))
+
 SYNTH_INPUTS := $(abspath $(VERILOG_FILES)) $(SDC_FILE) $(TOOLS)/synth.tcl $(LEVEL_CONFIG)
-LAYOUT_INPUTS := $(LEVEL_CONFIG) $(wildcard $(dir $(LEVEL_CONFIG))*.tcl) $(SDC_FILE) $(SHIFT_SDC_FILE) \
-                 $(wildcard $(TOOLS)/hooks/*.tcl) $(TOOLS)/flow.mk
+LAYOUT_INPUTS := $(LEVEL_CONFIG) $(filter-out $(LATE_FILES),$(wildcard $(dir $(LEVEL_CONFIG))*.tcl)) \
+                 $(SDC_FILE) $(SHIFT_SDC_FILE) $(TOOLS)/hooks/pnr_settings.tcl
 
 $(BUILD)/%.digest: FORCE
 	@mkdir -p $(BUILD)
-	@(echo $(notdir $(DIGEST_INPUTS)); cat $(DIGEST_INPUTS)) | sha256sum > $@.new
+	@(echo '$(DIGEST_TEXT)'; echo $(notdir $(DIGEST_INPUTS)); cat $(DIGEST_INPUTS)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 $(BUILD)/synth.digest: DIGEST_INPUTS = $(SYNTH_INPUTS)
 $(BUILD)/layout.digest: DIGEST_INPUTS = $(LAYOUT_INPUTS)
+$(BUILD)/layout.digest: DIGEST_TEXT = $(ORFS_SETTINGS)
+$(BUILD)/cts.digest: DIGEST_INPUTS = $(call stage_files,CTS)
+$(BUILD)/cts.digest: DIGEST_TEXT = $(call stage_text,CTS)
+$(BUILD)/grt.digest: DIGEST_INPUTS = $(call stage_files,GRT)
+$(BUILD)/grt.digest: DIGEST_TEXT = $(call stage_text,GRT)
+$(BUILD)/route.digest: DIGEST_INPUTS = $(call stage_files,ROUTE)
+$(BUILD)/route.digest: DIGEST_TEXT = $(call stage_text,ROUTE)
+$(BUILD)/eco.digest: DIGEST_INPUTS = $(call stage_files,ECO) $(TOOLS)/hooks/eco.tcl
+$(BUILD)/eco.digest: DIGEST_TEXT = $(call stage_text,ECO)
+$(BUILD)/final.digest: DIGEST_INPUTS = $(call stage_files,FINAL)
+$(BUILD)/final.digest: DIGEST_TEXT = $(call stage_text,FINAL)
+$(BUILD)/views.digest: DIGEST_INPUTS = $(call stage_files,VIEWS) $(TOOLS)/hooks/write_views.tcl
+$(BUILD)/views.digest: DIGEST_TEXT = $(call stage_text,VIEWS)
 
 $(RESULTS)/layout.stamp: $(BUILD)/layout.digest $(RESULTS)/1_2_yosys.v
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_* $(BUILD)/placed.*
@@ -101,6 +133,117 @@ global-place: $(RESULTS)/layout.stamp
 place: $(RESULTS)/layout.stamp
 	$(ORFS) place
 	$(MAKE) -f $(TOOLS)/flow.mk placed-def
+
+FLOW_MAKE := $(MAKE) --no-print-directory -f $(TOOLS)/flow.mk
+
+# Clock tree, and setup and hold repaired at both corners against it
+$(RESULTS)/cts.stamp: $(BUILD)/cts.digest $(RESULTS)/layout.stamp
+	rm -f $(RESULTS)/[4-6]_* $(RESULTS)/route.guide
+	touch $@
+
+cts: place
+	$(FLOW_MAKE) $(RESULTS)/cts.stamp
+	$(ORFS) cts
+
+# Global routing, with repair on its parasitics
+$(RESULTS)/grt.stamp: $(BUILD)/grt.digest $(RESULTS)/cts.stamp
+	rm -f $(RESULTS)/[5-6]_* $(RESULTS)/route.guide
+	touch $@
+
+grt: cts
+	$(FLOW_MAKE) $(RESULTS)/grt.stamp
+	$(ORFS) grt
+	grep -E '^Total|GRT-9011' $(LOGS)/5_1_grt.log | tail -2
+
+# Detailed routing and filler cells
+$(RESULTS)/route.stamp: $(BUILD)/route.digest $(RESULTS)/grt.stamp
+	rm -f $(RESULTS)/5_[2-4]_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	touch $@
+
+route: grt
+	$(FLOW_MAKE) $(RESULTS)/route.stamp
+	$(ORFS) route
+
+# ECO on the routed database for what the routed parasitics still show; it hands the final
+# step its input under the name of the density fill, which this platform does not use
+$(RESULTS)/5_4_eco.odb: $(BUILD)/eco.digest $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	$(ORFS) run RUN_SCRIPT=$(TOOLS)/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	  || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
+	grep -E '^eco:' $(LOGS)/5_4_eco.log
+
+eco: route
+	$(FLOW_MAKE) $(RESULTS)/5_4_eco.odb
+
+# Final DEF, netlist and parasitics, and the merged GDS
+$(RESULTS)/6_final.def: $(BUILD)/final.digest $(RESULTS)/5_4_eco.odb
+	$(ORFS) do-6_report > /dev/null || { tail -20 $(LOGS)/6_report.log; exit 1; }
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds > /dev/null || { tail -20 $(LOGS)/6_1_merge.log; exit 1; }
+
+final: eco
+	$(FLOW_MAKE) $(RESULTS)/6_final.def
+
+gds: final
+	$(FLOW_MAKE) $(RESULTS)/6_final.gds
+
+# Hand-off views: abstract, GDS, netlist, parasitics and a timing model at each corner, each
+# model written in a session with that corner alone, from constraints without the driving cells
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow:ss fast:ff typical:tt
+
+$(VIEWS)/views.stamp: $(BUILD)/views.digest $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	sed '/set_driving_cell/d' $(VIEWS_SDC_FILE) > $(VIEWS)/$(DESIGN_NAME).views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call write_views,$(subst :, ,$(corner)))$(newline))
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN_NAME).spef
+	touch $@
+
+define write_views
+@RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) RCX_RULES=$(call orfs_value,RCX_RULES) \
+	  CORNER_LIB_FILES="$(call orfs_value,$(shell echo $(word 1,$(1)) | tr a-z A-Z)_LIB_FILES)" \
+	  VIEWS_SDC=$(VIEWS)/$(DESIGN_NAME).views.sdc VIEW_LIB=$(VIEWS)/$(DESIGN_NAME)_$(word 2,$(1)).lib \
+	  VIEW_LEF=$(if $(filter slow,$(word 1,$(1))),$(VIEWS)/$(DESIGN_NAME).lef) \
+	  $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(TOOLS)/hooks/write_views.tcl \
+	  > $(LOGS)/7_views_$(word 2,$(1)).log 2>&1 || { tail -20 $(LOGS)/7_views_$(word 2,$(1)).log; exit 1; }
+	@grep '^views:' $(LOGS)/7_views_$(word 2,$(1)).log
+endef
+
+views: gds
+	$(FLOW_MAKE) $(VIEWS)/views.stamp
+
+# Small picture of the final layout, by openroad, with the supply nets left out
+PICTURE_WIDTH ?= 340
+PICTURE_NAME ?= $(DESIGN_NAME)_layout.png
+picture: $(BUILD)/$(PICTURE_NAME)
+
+$(BUILD)/$(PICTURE_NAME): $(RESULTS)/6_final.def $(TOOLS)/hooks/picture.tcl
+	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(TOOLS)/hooks/picture.tcl > $(LOGS)/7_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/7_picture.log; exit 1; }
+
+# Timing, clock tree and cell figures of a stage in each mode and corner, each in a session of its own
+STAGE_DATABASE_cts := 4_cts.odb
+STAGE_DATABASE_grt := 5_1_grt.odb
+STAGE_DATABASE_route := 5_route.odb
+STAGE_DATABASE_eco := 5_4_eco.odb
+STAGE_DATABASE_final := 6_final.odb
+report-cts report-grt report-route report-eco report-final: report-%:
+	$(foreach item,$(REPORT_CORNERS),$(call report_stage,$*,$(subst :, ,$(item)))$(newline))
+
+define report_stage
+@SCAN_EN_FREE=0 MODE_SDC=$(word 2,$(2)) RESULTS_DIR=$(RESULTS) STAGE_DATABASE=$(STAGE_DATABASE_$(1)) \
+	  PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) RCX_RULES=$(call orfs_value,RCX_RULES) \
+	  CORNER_LIB_FILES="$(call orfs_value,$(shell echo $(word 3,$(2)) | tr a-z A-Z)_LIB_FILES)" \
+	  $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(TOOLS)/hooks/report_stage.tcl \
+	  > $(REPORTS)/$(1)_$(word 1,$(2))_$(word 3,$(2)).rpt 2>&1 \
+	  || { tail -20 $(REPORTS)/$(1)_$(word 1,$(2))_$(word 3,$(2)).rpt; exit 1; }
+	@grep -E '^stage:' $(REPORTS)/$(1)_$(word 1,$(2))_$(word 3,$(2)).rpt | sed 's/^stage:/$(1) $(word 1,$(2)) $(word 3,$(2)):/'
+endef
 
 # The placed design as DEF and netlist, for openroad, pictures and sign-off
 placed-def: $(BUILD)/placed.def

@@ -27,7 +27,9 @@ set blackboxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend blackboxes -blackbox $module
 }
-read_rtl -top $::env(DESIGN_NAME) {*}$blackboxes {*}$::env(VERILOG_FILES)
+# Bits of unpacked arrays are counted over the array, as sign-off's reader of the RTL names them;
+# named by element, the rows of a one-bit array came out reversed against it
+read_rtl -top $::env(DESIGN_NAME) -arrays bits {*}$blackboxes {*}$::env(VERILOG_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Synthesis times late paths 5% slower than layout does, for the clock tree and wires to come
