@@ -4,9 +4,9 @@ design = "designs/eq_tile.json"
 patience = 2
 
 [files]
-synth = "build/eq_tile/signoff/synth.v"
-def = "build/eq_tile/signoff/final.def"
-gds = "build/eq_tile/signoff/final.gds"
+synth = "build/eq_tile/results/asap7/eq_tile/base/1_2_yosys.v"
+def = "build/eq_tile/results/asap7/eq_tile/base/6_final.def"
+gds = "build/eq_tile/results/asap7/eq_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -21,6 +21,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
+# Typical corner, for the hand-off timing view that sign-off asks of a hardened block
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
 # Every flop must have a scan twin (SDFHx1), and the tile has no asynchronous reset, latch or
 # falling edge. Only the LVT DFFHQNx1 is left, so that synthesis times the drive and the
 # threshold of the LVT SDFHx1 that replaces it.
@@ -75,3 +78,6 @@ export TNS_END_PERCENT = 100
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Clock tree, routing, ECO and views
+include $(TILE_FLOW)/closing.mk

@@ -1,0 +1,32 @@
+# eq_tile settings from the clock tree to the hand-off views
+
+# Clock tree
+# The tree is built of BUFx12-class cells and priced on M5, where its trunks go. The skew bound
+# keeps every port register within 30 ps of the tile's mean arrival, which the port budgets in
+# the tile's SDC take for granted.
+export CLOCK_WIRE_LAYER = M5
+export PRE_CTS_TCL = $(TILE_FLOW)/cts_setup.tcl
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+                  -sink_clustering_enable -repair_clock_nets -max_skew 25
+# Port budgets count from the mean arrival of the built tree, so the constraints are read again
+# before timing is repaired
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
+export CLOCK_TREE_SDC_FILE = $(PROJECT)/constraints/eq_tile.func.sdc
+
+# Timing repair at both corners
+# Hold inside a tile reads 4 to 6 ps worse in flat timing than alone, so it is padded by 6 ps.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 6
+
+# Routing
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ECO on the routed tile
+export ECO_TCL = $(TILE_FLOW)/eco.tcl
+
+# Hand-off views
+export VIEWS_SDC_FILE = $(PROJECT)/constraints/eq_tile.func.sdc
+
+# Picture for the README
+PICTURE_NAME = tile_layout.png
