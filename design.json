@@ -90,8 +90,7 @@
   "flow": {
     "config": "flow/belitung_eq/config.mk",
     "sdc": [
-      "constraints/belitung_eq.func.sdc",
-      "constraints/belitung_eq.shift.sdc"
+      "constraints/belitung_eq.func.sdc"
     ]
   },
   "goal": {

@@ -73,8 +73,7 @@
   "flow": {
     "config": "flow/eq_tile/config.mk",
     "sdc": [
-      "constraints/eq_tile.func.sdc",
-      "constraints/eq_tile.shift.sdc"
+      "constraints/eq_tile.func.sdc"
     ]
   },
   "goal": {

@@ -4,9 +4,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/belitung_eq/signoff/synth.v"
-def = "build/belitung_eq/signoff/final.def"
-gds = "build/belitung_eq/signoff/final.gds"
+synth = "build/belitung_eq/results/asap7/belitung_eq/base/1_2_yosys.v"
+def = "build/belitung_eq/results/asap7/belitung_eq/base/6_final.def"
+gds = "build/belitung_eq/results/asap7/belitung_eq/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,10 +28,47 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "eq_tile"
 lef = "build/eq_tile/views/eq_tile.lef"
 gds = "build/eq_tile/views/eq_tile.gds"
-lib = { slow = "build/eq_tile/views/eq_tile_ss.lib", fast = "build/eq_tile/views/eq_tile_ff.lib" }
+lib = { slow = "build/eq_tile/views/eq_tile_ss.lib", typical = "build/eq_tile/views/eq_tile_tt.lib", fast = "build/eq_tile/views/eq_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched during layout"
+
+# Port budgets beyond the specification's: the scan ports in both modes, and the data and
+# register ports in shift mode, where they keep their functional budgets. Chain 9 holds the
+# register port's flops and shifts on cfg_clk, so it takes the register port's budget.
+[[timing.port]]
+name = ["scan_in[9]", "scan_out[9]"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["adc_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["fec_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
