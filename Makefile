@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 8
 FLOW := $(MAKE) --no-print-directory -f tools/flow.mk NUM_CORES=$(NUM_CORES)
 
 .PHONY: ci model flow-tests bench design-checks tile-place tile-equivalence tile-early tile-check \
-        top-synth top-place top-early top-check vt-share signoff clean
+        tile-views top-synth top-place top-route top-early top-check vt-share signoff clean
 
 ci: model flow-tests design-checks tile-place tile-equivalence tile-check tile-early top-early vt-share
 
@@ -47,19 +47,28 @@ tile-early: tile-place
 tile-check: tile-place
 	$(FLOW) LEVEL=eq_tile check-floorplan
 
-# Top, with the tile as a hardened block
-top-synth:
-	$(FLOW) LEVEL=belitung_eq synth
+# Tile from placement to GDS and its hand-off views
+tile-views: tile-place
+	$(FLOW) LEVEL=eq_tile views picture
 
-top-place: tile-place
-	$(FLOW) LEVEL=belitung_eq place
+# Top, with the tile as a hardened block
+TOP_FLOW := $(MAKE) --no-print-directory -f tools/top.mk NUM_CORES=$(NUM_CORES)
+
+top-synth:
+	$(TOP_FLOW) synth
+
+top-place: tile-views
+	$(TOP_FLOW) place
+
+top-route: top-place
+	$(TOP_FLOW) route final gds pictures
 
 top-early: top-synth
-	cd . && signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) --early build/belitung_eq/results/asap7/belitung_eq/base/1_2_yosys.v \
+	signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) --early build/belitung_eq/results/asap7/belitung_eq/base/1_2_yosys.v \
 	  --out build/signoff-early-belitung_eq
 
 top-check: top-place
-	$(FLOW) LEVEL=belitung_eq check-floorplan
+	$(TOP_FLOW) check-top-floorplan
 
 # Share of SLVT cells in each placed partition
 vt-share: tile-place
