@@ -62,12 +62,15 @@ module eq_control
   always_ff @(posedge clk) begin
     if (core_reset_retimed) begin
       hold_count <= HOLD_W'(CORE_RESET_HOLD - 1);
-      core_rst   <= 1'b1;
     end else if (hold_count != '0) begin
       hold_count <= hold_count - 1'b1;
-    end else begin
-      core_rst <= 1'b0;
     end
+  end
+
+  // An expression rather than branches, so that an unknown reset at power-up stays unknown
+  // in four-state simulation instead of releasing the core for a cycle
+  always_ff @(posedge clk) begin
+    core_rst <= core_reset_retimed || (hold_count != '0);
   end
 
   // Register reset: the request flops see it one cycle before the fields

@@ -194,19 +194,16 @@ module eq_lane_interface
 
   // Broadcast lane registers
   // The tile reset bit is forced while the core is in reset, so the tiles never leave reset first.
+  // Both control bits are expressions, so that an unknown reset at power-up reaches the tiles as
+  // unknown in four-state simulation rather than as a release.
   for (genvar column = 0; column < 2; column++) begin : g_bc_lane
     always_ff @(posedge clk) begin
       bc_lane[column][BC_VALID-1:0] <= bc_word[BC_VALID-1:0];
     end
 
     always_ff @(posedge clk) begin
-      if (core_rst) begin
-        bc_lane[column][BC_VALID] <= 1'b0;
-        bc_lane[column][BC_RESET] <= 1'b1;
-      end else begin
-        bc_lane[column][BC_VALID] <= bc_word[BC_VALID];
-        bc_lane[column][BC_RESET] <= bc_word[BC_RESET];
-      end
+      bc_lane[column][BC_VALID] <= !core_rst && bc_word[BC_VALID];
+      bc_lane[column][BC_RESET] <= core_rst || bc_word[BC_RESET];
     end
   end
 
