@@ -4,6 +4,15 @@ source [file join [file dirname [info script]] plan.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The tie cells come with their own net's name, which a Verilog reader takes for a second
+# declaration, so each one is renamed
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match TIE* [[$inst getMaster] getName]] && [$block findNet $name] ne "NULL"} {
+    $inst rename "u_$name"
+  }
+}
+
 # Sites taken by fixed cells (taps) in each row above the top of tile row 0
 set rows {}
 set taken [dict create]
