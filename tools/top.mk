@@ -25,6 +25,9 @@ $(STANDIN_VIEWS) &: $(TILE_PLACED_ODB) $(PROJECT_ROOT)/constraints/eq_tile.func.
 	  $(PNR_EXE) -exit $(PROJECT_ROOT)/flow/belitung_eq/tile_standin.tcl > $(TILE_STANDIN_VIEWS)/eq_tile_$(word 1,$(subst :, ,$(corner))).log 2>&1 \
 	  || { tail -20 $(TILE_STANDIN_VIEWS)/eq_tile_$(word 1,$(subst :, ,$(corner))).log; exit 1; };)
 
+# Synthesis reads the tile's timing view as a black box
+$(RESULTS)/1_2_yosys.v: | tile-views
+
 # A new view of the tile starts the layout again
 $(RESULTS)/layout.stamp: $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) | tile-views
 
