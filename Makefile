@@ -54,7 +54,7 @@ tile-views: tile-place
 # Top, with the tile as a hardened block
 TOP_FLOW := $(MAKE) --no-print-directory -f tools/top.mk NUM_CORES=$(NUM_CORES)
 
-top-synth:
+top-synth: tile-place
 	$(TOP_FLOW) synth
 
 top-place: tile-views
@@ -73,6 +73,22 @@ top-check: top-place
 # Share of SLVT cells in each placed partition
 vt-share: tile-place
 	python3 scripts/vt_share.py --limit 32 build/eq_tile/placed.v
+
+# Every level from RTL to GDS, the sign-off of each (tile first, since the top's levels check
+# reads the tile's verdict), and the project's own checks. Every step runs, and the target fails
+# at the end if any of them failed.
+TILE_FINAL := build/eq_tile/results/asap7/eq_tile/base/6_final.v
+TOP_FINAL := build/belitung_eq/results/asap7/belitung_eq/base/6_final.v
+
+signoff: top-route
+	status=0; \
+	signoff run signoff/eq_tile.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -f tools/checks.mk flat-timing skew scan-shift x-check || status=1; \
+	python3 scripts/vt_share.py --limit 32 $(TILE_FINAL) $(TOP_FINAL) || status=1; \
+	$(FLOW) LEVEL=eq_tile check-floorplan || status=1; \
+	$(TOP_FLOW) check-top-floorplan || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
