@@ -578,16 +578,20 @@ column channel unregistered.
 Floorplan
 =========
 
-The outline below is planned and will be redone from the first synthesis.
+The outline below is computed by the floorplan scripts from the first
+synthesis of the tile and the SRAM sizes.
 
 Tile outline
 ------------
 
-The planned cell count of the tile, at about 0.12 um\ :sup:`2` a cell, needs
-3,360 um\ :sup:`2` of cells. At the starting utilization of 56% that is about
-6,000 um\ :sup:`2`. The tile is 108.0 um wide and 55.08 um tall (planned), which
-is 5,949 um\ :sup:`2`, with a core inset of 1.08 um on every side. The height is
-204 rows of 0.27 um and the width 2,000 sites of 0.054 um.
+The first synthesis of the tile (``FFE_TAPS`` = 4) gave 19,111 cells with
+2,995 um\ :sup:`2` of cell area, which is about 8,900 cells below the plan's
+estimate of 28,000 because the DFE and FFE map to fewer, larger cells than
+planned. At the starting utilization of 56% the core needs about
+5,350 um\ :sup:`2`. We keep the width of 108.0 um, which the 900 lane pins set,
+and take the height from the area: the tile is 108.0 um wide and 58.05 um tall
+(6,269 um\ :sup:`2`) with a core inset of 1.08 um on every side, which is 215
+rows of 0.27 um and 2,000 sites of 0.054 um. The core starts at 56.3%.
 
 The tile routes to M6. Its south edge holds 503 pins and its north edge 397, on
 M5 tracks that are clear of the M5 straps. Every north pin lies at the same x as
@@ -605,26 +609,28 @@ values below follow from these rules.
 
    * - Item
      - Rule
-     - Planned value
+     - Value
    * - Margin
      - whole sites and rows of at least 1 um, with the west tiles' pins on M5
        tracks
-     - about 1.1 um
+     - 1.296 um in x, 1.08 um in y
    * - Column channel
      - the widest on the site grid up to 10 um that puts the mirrored east
        tiles' pins on the same M5 tracks as the west tiles' pins
-     - just under 10 um
+     - 9.72 um
    * - Tile pitch in y
-     - tile height plus 10 um, rounded down to whole rows
-     - 65.07 um (channels of 9.99 um)
+     - tile height plus 10 um, rounded down to whole multiples of 2.16 um
+       (eight rows, which is also a whole number of M4 tracks), so that the
+       tiles' M4 clock and scan enable pins lie on the top's M4 tracks
+     - 66.96 um (channels of 8.91 um)
    * - Strip
      - the bands below, rounded up to whole rows
-     - 88.29 um
+     - 89.37 um
    * - Die
      - margins, strip, four tile rows with their channels, and two columns
-     - about 228 x 361 um
+     - 228.312 x 368.280 um (84,083 um\ :sup:`2`)
 
-The height is about 1.58 times the width. Every channel, including the one
+The height is about 1.61 times the width. Every channel, including the one
 above the strip and the north channel above row 3, is at most 10 um. The north
 channel holds the turnarounds of the column scan chains and the ties of row 3's
 ``dec_n_in``. The channel below each tile of rows 1 to 3 holds the ties of its
@@ -663,7 +669,7 @@ macros' M4 pins are on tracks. The feeder macro (``fakeregfile_128x64``) is
 Both have their pins on M4 along one side edge and block M1 to M4. The core
 width is cut into six equal columns, four for feeder pairs and two for
 decision pairs. In each column a mirrored pair faces a shared pin channel, which
-takes the width that the two macros leave (about 21 um). The lanes pass over
+takes the width that the two macros leave (20.864 um). The lanes pass over
 the macros on M5 to M7.
 
 Pins
