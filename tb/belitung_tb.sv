@@ -1026,11 +1026,16 @@ module belitung_tb;
     $finish;
   end
 
-  // Both resets fall before the first edges, so that their asynchronous assertion acts
+  // Both resets fall before the first edges, so that their asynchronous assertion acts. The
+  // design's assertions stay off until the first core reset ends, because registers start from
+  // random values in gate-level runs and nothing is defined before the reset has reached them.
   initial begin
+    $assertoff(0, dut);
     #(0.2);
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
+    @(posedge rst_n);
+    $asserton(0, dut);
   end
 
   initial begin
