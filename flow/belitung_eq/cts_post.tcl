@@ -69,9 +69,9 @@ foreach item $::ram_clock_pins {
       set best_distance $distance
     }
   }
-  set name "ram_clock_$index"
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  # A cell and a net of one name are one declaration too many in the written netlist
+  set buffer [odb::dbInst_create $block [$best getMaster] "ram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "ram_clock_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
