@@ -72,3 +72,9 @@ name = ["cfg_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+
+# The register port is 32 bits wide, and no writable field lies above bit 23
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable register field lies above bit 23 (ANGLES ends there), and the interface specifies that unused bits are ignored on writes"
