@@ -1,8 +1,5 @@
 #!/bin/sh
-# Build the top-level testbench and run every run, in Verilator and in the simulator.
-#   tests/bench/run.sh [verilator|sim|all] [RUN ...]
-# RUN is a name such as line_rate; with none, every line of tests/bench/runs.txt runs.
-# BENCH_STUB=FILE builds against FILE in place of the RTL below rtl/top and rtl/tile.
+# Top-level testbench in Verilator and in the simulator: tests/bench/run.sh [verilator|sim|all] [RUN ...]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -12,7 +9,11 @@ which=${1:-all}
 build=build/bench
 jobs=${BENCH_JOBS:-4}
 
-# Sources
+# Wall-clock limits of one run; the simulator's includes its build
+verilator_limit=${BENCH_TIMEOUT:-120}
+sim_limit=${BENCH_SIM_TIMEOUT:-1200}
+
+# Sources, or a stub in place of the RTL below rtl/top and rtl/tile
 if [ -n "${BENCH_STUB:-}" ]; then
   design=$BENCH_STUB
   build=build/bench/stub
@@ -24,28 +25,54 @@ cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_S
 mkdir -p "$build"
 { printf '%s\n' $sources; echo "-v $cells"; } > "$build/files.f"
 
-# Runs
+# Runs by name, or every line of runs.txt
 if [ $# -gt 0 ]; then
   runs=$(for name in "$@"; do echo "+test=$name"; done)
 else
-  runs=$(grep -v '^#' tests/bench/runs.txt)
+  runs=$(grep -v -e '^#' -e '^[[:space:]]*$' tests/bench/runs.txt)
 fi
 
 status=0
+failed=""
 
-# The verdict is the last line before the simulator's own closing report
-check_log() {
-  last=$(grep -v -E '^- |^FIGURE |^[[:space:]]*$' "$1" | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$1"; then
-    echo "PASS"
+# A run passes only when the simulator exits 0 within its limit, no line reports an error,
+# a failed assertion or a fatal stop, and the last line before the simulator's own closing
+# lines is BENCH PASS.
+verdict() {
+  code=$1
+  log=$2
+  if [ "$code" -eq 124 ] || [ "$code" -eq 137 ]; then
+    echo "FAIL (timeout)"
+  elif [ "$code" -ne 0 ]; then
+    echo "FAIL (exit $code)"
+  elif grep -q -i -E '^(\[[0-9]+\] )?%?(error|fatal)|assertion failed|BENCH FAIL' "$log"; then
+    echo "FAIL (error line)"
+  elif [ "$(grep -v -E '^- |^FIGURE |^[[:space:]]*$' "$log" | tail -n 1)" != "BENCH PASS" ]; then
+    echo "FAIL (no verdict)"
   else
-    echo "FAIL"
+    echo "PASS"
   fi
+}
+
+run_name() {
+  echo "$1" | sed 's/^+//; s/ +/,/g; s/=/-/g'
+}
+
+note() {
+  case "$2" in
+    PASS) ;;
+    *)
+      status=1
+      failed="$failed $1/$3"
+      grep -i -E '^(\[[0-9]+\] )?%?(error|fatal)|assertion failed|BENCH' "$4" | head -n 5 | sed 's/^/    /'
+      ;;
+  esac
 }
 
 run_verilator() {
   out=$build/verilator
   mkdir -p "$out"
+  rm -f "$out"/*.log
   echo "verilator: building in $out"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
       -Wno-ZERODLY --timescale 1ns/1ps --x-initial unique --x-assign unique \
@@ -54,33 +81,47 @@ run_verilator() {
     tail -n 20 "$out/build.log"
     echo "verilator: build failed"
     status=1
+    failed="$failed verilator/build"
     return
   fi
-  echo "$runs" | while read -r plusargs; do
-    name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g; s/=/-/g')
+  total=0
+  while read -r plusargs; do
+    name=$(run_name "$plusargs")
+    log=$out/$name.log
     start=$(date +%s.%N)
-    "$out/obj/belitung_tb" +verilator+seed+1 $plusargs +period_ns=1 > "$out/$name.log" 2>&1
-    finish=$(date +%s.%N)
-    seconds=$(echo "$finish - $start" | bc)
-    result=$(check_log "$out/$name.log")
-    printf 'verilator %-22s %s %6.2f s\n' "$name" "$result" "$seconds"
-    grep -h '^FIGURE' "$out/$name.log" || true
-  done
+    timeout -k 10 "$verilator_limit" "$out/obj/belitung_tb" +verilator+seed+1 $plusargs +period_ns=1 > "$log" 2>&1
+    code=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    total=$(echo "$total + $seconds" | bc)
+    result=$(verdict $code "$log")
+    printf 'verilator %-22s %6.2f s  %s\n' "$name" "$seconds" "$result"
+    grep -h '^FIGURE' "$log"
+    note verilator "$result" "$name" "$log"
+  done <<EOF
+$runs
+EOF
+  printf 'verilator %-22s %6.2f s\n' "total" "$total"
 }
 
 run_sim() {
   out=$build/sim
   mkdir -p "$out"
-  echo "$runs" | while read -r plusargs; do
-    name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g; s/=/-/g')
+  rm -f "$out"/*.log
+  while read -r plusargs; do
+    name=$(run_name "$plusargs")
+    log=$out/$name.log
     start=$(date +%s.%N)
-    make -s -f tools/bench.mk sim-run FILELIST="$build/files.f" CACHE="$out/cache" \
-      PLUSARGS="$plusargs" LOG="$out/$name.log" > /dev/null 2>&1
-    finish=$(date +%s.%N)
-    seconds=$(echo "$finish - $start" | bc)
-    result=$(check_log "$out/$name.log")
-    printf 'simulator %-22s %s %6.2f s\n' "$name" "$result" "$seconds"
-  done
+    timeout -k 10 "$sim_limit" make -s -f tools/bench.mk sim-run FILELIST="$build/files.f" CACHE="$out/cache" \
+      PLUSARGS="$plusargs" LOG="$log" > "$out/$name.make.log" 2>&1
+    code=$?
+    [ -f "$log" ] || cp "$out/$name.make.log" "$log"
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    result=$(verdict $code "$log")
+    printf 'simulator %-22s %6.2f s  %s\n' "$name" "$seconds" "$result"
+    note simulator "$result" "$name" "$log"
+  done <<EOF
+$runs
+EOF
 }
 
 case "$which" in
@@ -90,10 +131,9 @@ case "$which" in
   *) echo "usage: $0 [verilator|sim|all] [RUN ...]"; exit 2 ;;
 esac
 
-# Any failing log fails the script
-for log in $build/verilator/*.log $build/sim/*.log; do
-  [ -f "$log" ] || continue
-  case "$log" in */build.log) continue ;; esac
-  [ "$(check_log "$log")" = "PASS" ] || status=1
-done
+if [ $status -ne 0 ]; then
+  echo "bench: failed:$failed"
+else
+  echo "bench: every run passed"
+fi
 exit $status
