@@ -13,7 +13,7 @@ module belitung_tb;
   localparam int FIGURE_WINDOW = 2640;
 
   typedef enum int {IDLE, FULL, LINE, GAPPY, SPARSE, VECTORS} input_mode_t;
-  typedef enum int {CHANNEL, RANDOM} source_t;
+  typedef enum int {CHANNEL, RANDOM, ZERO_OVERLAP} source_t;
 
   // Clocks
   real clk_period = 1.0;
@@ -159,10 +159,19 @@ module belitung_tb;
     return t;
   endfunction
 
+  // The word driven now is taken at the next edge, so its first triple follows the ones taken so far
   function automatic logic [431:0] next_input_word();
     logic [431:0] word;
-    for (int i = 0; i < 24; i++)
-      word[18*i +: 18] = (source == RANDOM) ? 18'(data_rng.next()) : channel_triple();
+    int first;
+    first = (core_up && segment.size() > 0) ? current().triple.size() : 0;
+    for (int i = 0; i < 24; i++) begin
+      if (source == ZERO_OVERLAP && (first + i) % 256 >= 256 - 8)
+        word[18*i +: 18] = '0;
+      else if (source == RANDOM)
+        word[18*i +: 18] = 18'(data_rng.next());
+      else
+        word[18*i +: 18] = channel_triple();
+    end
     return word;
   endfunction
 
@@ -621,6 +630,29 @@ module belitung_tb;
     return c;
   endfunction
 
+  // Settings that show the FFE delay line's load at a block's first word. With zero overlap input
+  // z is 0 through the overlap, but post-cursor taps summing to 16 or more would make z[0] at least
+  // 1 from a nonzero load. T[s][0] = 17 puts z = 0 just below the -16 threshold from h = 0, and the
+  // other entries slice z = 0 to 1 or 2, so a history that leaves h = 0 never returns in the overlap.
+  function automatic eq_config_t threshold_config();
+    eq_config_t c;
+    c = channel_config(0, 0);
+    c.tap[0][1] = 7'd16;
+    c.tap[0][2] = 7'd6;
+    c.tap[0][3] = 7'd2;
+    c.tap[1][0] = 7'd24;
+    c.tap[1][1] = 7'd40;
+    c.tap[1][2] = 7'd12;
+    c.tap[1][3] = 7'd8;
+    c.tap[2][0] = 7'd16;
+    c.tap[2][1] = 7'd63;
+    c.tap[2][2] = 7'd40;
+    c.tap[2][3] = 7'd30;
+    for (int s = 0; s < 3; s++)
+      c.dfe[s][0] = 8'd17;
+    return c;
+  endfunction
+
   function automatic eq_config_t random_config();
     eq_config_t c;
     c = default_config();
@@ -677,10 +709,22 @@ module belitung_tb;
     $display("FIGURE triples_per_kcycle %0d", throughput);
   endtask
 
+  // Line rate with adaptation, then commits in mid-traffic that step the angles through every
+  // entry of the trig table
   task automatic run_line_rate();
-    commit_config(channel_config(2, 1));
+    eq_config_t c;
+    int first;
+    c = channel_config(2, 1);
+    commit_config(c);
     input_mode = LINE;
     wait_cycles(5000);
+    for (int a = 0; a < 86; a++) begin
+      for (int p = 0; p < 3; p++)
+        c.angle[p] = 8'(a + 86*p);
+      reg_write(REG_ANGLES, angles_word(c.angle));
+      commit(first);
+    end
+    wait_cycles(300);
     drain_and_check(1'b0);
   endtask
 
@@ -836,6 +880,11 @@ module belitung_tb;
     c.ffe_en = 1'b0;
     commit_config(c);
     wait_cycles(500);
+
+    // Zero overlap ahead of every block, on the slicer threshold
+    source = ZERO_OVERLAP;
+    commit_config(threshold_config());
+    wait_cycles(800);
     source = RANDOM;
     commit_config(random_config());
     wait_cycles(900);
