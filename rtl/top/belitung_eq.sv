@@ -154,7 +154,9 @@ module belitung_eq
   logic [TILES-1:0][3*DEC_W-1:0]       dec_n_in;
   logic [TILES-1:0][BC_W-1:0]          bc_s_in;
   logic [TILES-1:0][BC_W-1:0]          bc_n_out;
+  logic [TILES-1:0][TILE_CHAINS-1:0]   scan_up_in;
   logic [TILES-1:0][TILE_CHAINS-1:0]   scan_up_out;
+  logic [TILES-1:0][TILE_CHAINS-1:0]   scan_dn_in;
   logic [TILES-1:0][TILE_CHAINS-1:0]   scan_dn_out;
   logic [TILES-1:0][DEC_W-1:0]         dec_lane;
 
@@ -174,6 +176,18 @@ module belitung_eq
     for (genvar row = 0; row < 4; row++) begin : g_dec_lane
       assign dec_lane[BOTTOM+row] = dec_s_out[BOTTOM][DEC_W*row +: DEC_W];
     end
+
+    // Column scan chains
+    // Chain i enters at scan_in[4c+i], runs up through the four tiles, turns in the north
+    // channel and leaves at scan_out[4c+i]. The floorplan fixes this order, so the RTL carries it.
+    assign scan_up_in[BOTTOM] = scan_in[TILE_CHAINS*column +: TILE_CHAINS];
+    assign scan_dn_in[BOTTOM+3] = scan_up_out[BOTTOM+3];
+    assign scan_out[TILE_CHAINS*column +: TILE_CHAINS] = scan_dn_out[BOTTOM];
+
+    for (genvar row = 0; row < 3; row++) begin : g_scan_row
+      assign scan_up_in[BOTTOM+row+1] = scan_up_out[BOTTOM+row];
+      assign scan_dn_in[BOTTOM+row]   = scan_dn_out[BOTTOM+row+1];
+    end
   end
 
   // Tiles
@@ -186,9 +200,9 @@ module belitung_eq
     .dec_n_in    (dec_n_in[0]),
     .bc_s_in     (bc_s_in[0]),
     .bc_n_out    (bc_n_out[0]),
-    .scan_up_in  ('0),
+    .scan_up_in  (scan_up_in[0]),
     .scan_up_out (scan_up_out[0]),
-    .scan_dn_in  ('0),
+    .scan_dn_in  (scan_dn_in[0]),
     .scan_dn_out (scan_dn_out[0])
   );
 
@@ -201,9 +215,9 @@ module belitung_eq
     .dec_n_in    (dec_n_in[1]),
     .bc_s_in     (bc_s_in[1]),
     .bc_n_out    (bc_n_out[1]),
-    .scan_up_in  ('0),
+    .scan_up_in  (scan_up_in[1]),
     .scan_up_out (scan_up_out[1]),
-    .scan_dn_in  ('0),
+    .scan_dn_in  (scan_dn_in[1]),
     .scan_dn_out (scan_dn_out[1])
   );
 
@@ -216,9 +230,9 @@ module belitung_eq
     .dec_n_in    (dec_n_in[2]),
     .bc_s_in     (bc_s_in[2]),
     .bc_n_out    (bc_n_out[2]),
-    .scan_up_in  ('0),
+    .scan_up_in  (scan_up_in[2]),
     .scan_up_out (scan_up_out[2]),
-    .scan_dn_in  ('0),
+    .scan_dn_in  (scan_dn_in[2]),
     .scan_dn_out (scan_dn_out[2])
   );
 
@@ -231,9 +245,9 @@ module belitung_eq
     .dec_n_in    (dec_n_in[3]),
     .bc_s_in     (bc_s_in[3]),
     .bc_n_out    (bc_n_out[3]),
-    .scan_up_in  ('0),
+    .scan_up_in  (scan_up_in[3]),
     .scan_up_out (scan_up_out[3]),
-    .scan_dn_in  ('0),
+    .scan_dn_in  (scan_dn_in[3]),
     .scan_dn_out (scan_dn_out[3])
   );
 
@@ -246,9 +260,9 @@ module belitung_eq
     .dec_n_in    (dec_n_in[4]),
     .bc_s_in     (bc_s_in[4]),
     .bc_n_out    (bc_n_out[4]),
-    .scan_up_in  ('0),
+    .scan_up_in  (scan_up_in[4]),
     .scan_up_out (scan_up_out[4]),
-    .scan_dn_in  ('0),
+    .scan_dn_in  (scan_dn_in[4]),
     .scan_dn_out (scan_dn_out[4])
   );
 
@@ -261,9 +275,9 @@ module belitung_eq
     .dec_n_in    (dec_n_in[5]),
     .bc_s_in     (bc_s_in[5]),
     .bc_n_out    (bc_n_out[5]),
-    .scan_up_in  ('0),
+    .scan_up_in  (scan_up_in[5]),
     .scan_up_out (scan_up_out[5]),
-    .scan_dn_in  ('0),
+    .scan_dn_in  (scan_dn_in[5]),
     .scan_dn_out (scan_dn_out[5])
   );
 
@@ -276,9 +290,9 @@ module belitung_eq
     .dec_n_in    (dec_n_in[6]),
     .bc_s_in     (bc_s_in[6]),
     .bc_n_out    (bc_n_out[6]),
-    .scan_up_in  ('0),
+    .scan_up_in  (scan_up_in[6]),
     .scan_up_out (scan_up_out[6]),
-    .scan_dn_in  ('0),
+    .scan_dn_in  (scan_dn_in[6]),
     .scan_dn_out (scan_dn_out[6])
   );
 
@@ -291,9 +305,9 @@ module belitung_eq
     .dec_n_in    (dec_n_in[7]),
     .bc_s_in     (bc_s_in[7]),
     .bc_n_out    (bc_n_out[7]),
-    .scan_up_in  ('0),
+    .scan_up_in  (scan_up_in[7]),
     .scan_up_out (scan_up_out[7]),
-    .scan_dn_in  ('0),
+    .scan_dn_in  (scan_dn_in[7]),
     .scan_dn_out (scan_dn_out[7])
   );
 
@@ -350,17 +364,16 @@ module belitung_eq
     .fec_valid         (fec_valid)
   );
 
-  // Scan
-  // The chains are stitched after synthesis, which connects these ports.
-  assign scan_out = '0;
+  // Chains of the top's own flops
+  // Layout swaps in the scan flops and stitches these two chains, which connects the ports.
+  assign scan_out[TOP_CHAINS-1:2*TILE_CHAINS] = '0;
 
-  // Outputs of the top row and of the chain ends are not used
+  // Outputs of the top row are not used
   logic unused_ends;
 
   always_comb begin
-    unused_ends = ^scan_in;
+    unused_ends = ^scan_in[TOP_CHAINS-1:2*TILE_CHAINS];
     for (int k = 0; k < TILES; k++) begin
-      unused_ends = unused_ends ^ (^scan_up_out[k]) ^ (^scan_dn_out[k]);
       if (k % 4 == 3) begin
         unused_ends = unused_ends ^ (^feed_n_out[k]) ^ (^bc_n_out[k]);
       end
