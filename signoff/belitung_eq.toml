@@ -34,7 +34,36 @@ lib = { slow = "build/eq_tile/views/eq_tile_ss.lib", typical = "build/eq_tile/vi
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched during layout"
+reason = "scan flops are swapped in and the two chains of the top's own flops stitched during layout; the column chains through the tiles stand in the RTL"
+
+# Clock-domain crossings: the two resets, the commit and snapshot handshakes, and the data that
+# each handshake holds still while the other domain copies it
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset, asserted asynchronously into a two-flop synchronizer on clk and released on its edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+reason = "register reset, asserted asynchronously into a two-flop synchronizer on cfg_clk and released on its edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_reg_file.commit_request", "u_control.u_core_shadow.commit_acknowledge", "u_control.u_reg_file.snapshot_request", "u_control.snapshot_acknowledge"]
+reason = "four-phase request and acknowledge of the commit and the status snapshot, each through two flops in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_reg_file.g_tap_stream[*].g_tap[*].tap", "u_control.u_reg_file.g_table[*].entry", "u_control.u_reg_file.step_rot", "u_control.u_reg_file.step_ffe", "u_control.u_reg_file.rot_en", "u_control.u_reg_file.ffe_en", "u_control.u_reg_file.angles"]
+to = ["u_control.u_core_shadow.shadow_*"]
+reason = "staging fields, which the register port holds from the commit request until the acknowledge returns; the core shadow copies them through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.snap_*"]
+to = ["u_control.u_reg_file.cfg_rdata"]
+reason = "status snapshot, copied once for each request and held until the next; the register port loads it while the synchronized acknowledge is high"
 
 # Port budgets beyond the specification's: the scan ports in both modes, and the data and
 # register ports in shift mode, where they keep their functional budgets. Chain 9 holds the
@@ -78,3 +107,19 @@ output_ns = [0.0, 4.5]
 what = "unread_input"
 names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no writable register field lies above bit 23 (ANGLES ends there), and the interface specifies that unused bits are ignored on writes"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "eq_adapt_engine"
+text = ["phase <= event_stall ? WAITING : SENDING;", "WAITING: begin", "if (wait_release) begin"]
+reason = "a release always finds its candidate ready, so the engine never waits: the candidate starts in the cycle after the previous block event and needs 9 of the 11 cycles, its block's sums are back before then (D is derived for that), and a commit whose matrix job delays it has its matrix and table ready by the next event, which then takes the commit; the RTL asserts that no event stalls"
+
+[[coverage.exclude]]
+module = "eq_adapt_engine"
+text = ["default: begin"]
+reason = "phase codes 5 to 7 are never assigned"
+
+[[coverage.exclude]]
+module = "eq_output_sequencer"
+text = ["word[i] = zero_delay[1][i] ? '0"]
+reason = "an overflow only ever drops a block whose number is a multiple of 3, and such a block starts on an FEC word boundary, so no last word shares units with it: at a full buffer no slot is idle, one block is released in every 11 cycles, and the input gains on the releases only between blocks 3j+2 and 3j+3, whose words are 10 input cycles apart"
