@@ -10,8 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Mesh sizes
 set m7_width 0.544
 set m7_pitch 10.8
-set m8_width 1.6
-set m8_pitch 20.0
+# M8 carries the current from the M9 straps sideways, up to 34 um out to the die's edges, and the
+# strip draws about five times the tiles' power density. Straps just under M8's 2 um limit, at its
+# 1 um wide-metal spacing, give it four times the conductance of a 1.6 um pair every 20 um, which
+# left 25 mV of drop at the strip's east edge.
+set m8_width 1.8
+set m8_pitch 5.6
 set m9_width 1.6
 set m9_pitch $::plan::bump_pitch
 
@@ -43,7 +47,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offs
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
-  -pitch $m8_pitch -offset 4.0 -extend_to_boundary
+  -pitch $m8_pitch -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset $m9_offset -starts_with $m9_first -extend_to_boundary
 
