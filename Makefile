@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 8
 FLOW := $(MAKE) --no-print-directory -f tools/flow.mk NUM_CORES=$(NUM_CORES)
 
 .PHONY: ci model flow-tests bench design-checks tile-place tile-equivalence tile-early tile-check \
-        tile-views top-synth top-place top-route top-early top-check vt-share signoff clean
+        tile-views top-synth top-place top-route top-early top-check vt-share bump-sources signoff clean
 
 ci: model flow-tests design-checks tile-place tile-equivalence tile-check tile-early top-early vt-share
 
@@ -80,7 +80,14 @@ vt-share: tile-place
 TILE_FINAL := build/eq_tile/results/asap7/eq_tile/base/6_final.v
 TOP_FINAL := build/belitung_eq/results/asap7/belitung_eq/base/6_final.v
 
-signoff: top-route
+# Supply feed points of the top's sign-off, from the bump list that the power grid stage writes
+TOP_REPORTS := build/belitung_eq/reports/asap7/belitung_eq/base
+
+bump-sources: top-place
+	python3 scripts/bump_sources.py $(TOP_REPORTS)/bumps.csv --die-height \
+	  $$(awk '/^DIEAREA/ {print $$8 / 1000}' build/belitung_eq/placed.def) --out signoff/belitung_eq.bumps.toml
+
+signoff: top-route bump-sources
 	status=0; \
 	signoff run signoff/eq_tile.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) || status=1; \

@@ -687,14 +687,22 @@ Both levels use M1 and M2 follow-pin rails, M5 straps 0.12 um wide and M6
 straps 0.288 um wide. The tile's M6 straps are its power pins. In the strip, M5
 straps over the macros connect to the macros' M4 supply pins.
 
-The top adds M7 straps (0.544 um wide, a pair every 10.8 um) over the whole
+The top adds M7 straps (0.544 um wide, a pair every 5.4 um) over the whole
 block, which reach the M6 straps of the strip and of the tiles, an M8 mesh
-(1.6 um, a pair every 20 um) and an M9 mesh (1.6 um, a pair every 40 um). Over
-the tiles M7 carries only these straps. The mesh is fed from a bump array
-above the block. Each rail has a square array of bumps at a pitch of 40 um,
-centered on the die, and the VSS array is offset from the VDD array by half a
-pitch in both directions. The power scripts model each bump as a source point
-on M9, and the M9 straps of each rail run under its bump columns.
+(1.8 um straps, a pair every 5.6 um) and an M9 mesh. Over the tiles M7 carries
+only these straps. The mesh is fed from a bump array above the block. Each rail
+has a square array of bumps at a pitch of 40 um, and the VSS array is offset
+from the VDD array by half a pitch in both directions. The two arrays together
+are centered on the die with their outermost bumps 4.2 um inside its edges, so
+there are 12 bump columns 20 um apart, VDD in the westmost and VSS in the
+eastmost (60 VDD and 54 VSS bumps). Each column has one M9 strap of its rail,
+1.8 um wide. The power scripts write the bump list, and sign-off feeds each rail
+at five points a bump, along the strap over a 16 um pad.
+
+Each SRAM draws its current through its M4 supply bars, which M5 straps cross
+every 1.08 um. The drop analysis takes a macro's whole current at its center,
+so one M5 pair and one M7 pair straddle the center of every SRAM, and the M7
+pair connects to M8 directly.
 
 Static IR drop is at most 3% of the supply in total, shared as 2.0% for the
 top (12.6 mV at 0.63 V, from the bumps to the tile pins and in the strip) and

@@ -1,5 +1,5 @@
 # The block's top level, with the eight tiles as hardened blocks
-include = "signoff/belitung_eq.limits.toml"
+include = ["signoff/belitung_eq.limits.toml", "signoff/belitung_eq.bumps.toml"]
 design = "design.json"
 patience = 3
 

@@ -8,15 +8,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Mesh sizes
+# M7 pairs every 5.4 um, since the strip's cells and SRAMs draw their current down through M7 and
+# global routing uses under a fifth of M7
 set m7_width 0.544
-set m7_pitch 10.8
-# M8 carries the current from the M9 straps sideways, up to 34 um out to the die's edges, and the
+set m7_pitch 5.4
+# M8 carries the current from the M9 straps sideways, up to 24 um out to the die's edges, and the
 # strip draws about five times the tiles' power density. Straps just under M8's 2 um limit, at its
 # 1 um wide-metal spacing, give it four times the conductance of a 1.6 um pair every 20 um, which
 # left 25 mV of drop at the strip's east edge.
 set m8_width 1.8
 set m8_pitch 5.6
-set m9_width 1.6
+# M9 straps just under the layer's 2 um width limit, since the current runs along them from each
+# bump
+set m9_width 1.8
 set m9_pitch $::plan::bump_pitch
 
 # M9 straps of each rail run under its bump columns, starting from the westmost column
@@ -66,6 +70,13 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 # SRAMs: their supply pins are M4 bars across the macro, reached by M5 straps over it
 define_pdn_grid -name ram -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -voltage_domains CORE \
   -halo 0
-add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+# The drop analysis feeds each SRAM's whole current into its pins at the macro's centre, so a
+# pair of M5 straps and a pair of M7 straps straddle that centre. The M7 pair takes the current
+# straight from M8, which spares 4 mV of M6 between the top grid's M7 straps and the centre.
+# Both SRAMs are 8.36 um wide, and the ground strap of each pair comes first.
+add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.844
+add_pdn_stripe -grid ram -layer M7 -width 0.544 -spacing 0.456 -pitch 16.72 -offset 3.68
 add_pdn_connect -grid ram -layers {M4 M5}
 add_pdn_connect -grid ram -layers {M5 M6}
+add_pdn_connect -grid ram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid ram -layers {M7 M8}

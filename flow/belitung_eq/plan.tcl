@@ -128,24 +128,28 @@ namespace eval ::plan {
   variable pair_pitch [floor_to [expr {$core_w / $pair_columns}] $site_w]
   variable pin_channel [expr {$pair_pitch - 2 * $ram_w}]
 
-  # Bumps above the block: each rail on a square array centred on the die, the ground array
-  # offset from the supply array by half a pitch in both directions, and none closer to the die
-  # edge than the margin
+  # Bumps above the block: each rail on a square array, the ground array offset from the supply
+  # array by half a pitch in both directions. The two arrays together are centred on the die, with
+  # the outermost bumps at least the margin inside its edges, so that each rail has a column near
+  # one of the east and west edges, where the SRAM pairs draw most.
   variable bump_pitch 40.0
-  variable bump_margin 5.0
+  variable bump_margin 4.0
 
   proc bumps {net} {
     variable bump_pitch
     variable bump_margin
     variable die_w
     variable die_h
-    set shift [expr {$net eq "VDD" ? 0.0 : $bump_pitch / 2}]
+    set step [expr {$bump_pitch / 2}]
+    set columns [expr {int(floor(($die_w - 2 * $bump_margin) / $step)) + 1}]
+    set rows [expr {int(floor(($die_h - 2 * $bump_margin) / $step)) + 1}]
+    set x0 [expr {($die_w - ($columns - 1) * $step) / 2}]
+    set y0 [expr {($die_h - ($rows - 1) * $step) / 2}]
+    set first [expr {$net eq "VDD" ? 0 : 1}]
     set points {}
-    for {set x [expr {fmod($die_w / 2 + $shift, $bump_pitch)}]} {$x < $die_w} {set x [expr {$x + $bump_pitch}]} {
-      for {set y [expr {fmod($die_h / 2 + $shift, $bump_pitch)}]} {$y < $die_h} {set y [expr {$y + $bump_pitch}]} {
-        if {min($x, $y, $die_w - $x, $die_h - $y) >= $bump_margin} {
-          lappend points [list $x $y]
-        }
+    for {set i $first} {$i < $columns} {incr i 2} {
+      for {set j $first} {$j < $rows} {incr j 2} {
+        lappend points [list [expr {$x0 + $i * $step}] [expr {$y0 + $j * $step}]]
       }
     }
     return $points
