@@ -29,10 +29,16 @@ bench:
 
 include tools/bench.mk
 
-# Sources, bench and lock against each level's sign-off configuration
+# Sources, bench, coverage, mutants and lock against each level's sign-off configuration, both
+# levels side by side
+DESIGN_CHECK_CORES ?= 7
+
 design-checks:
-	signoff run signoff/eq_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-design-eq_tile
-	signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-design-belitung_eq
+	$(MAKE) --no-print-directory -j2 design-checks-eq_tile design-checks-belitung_eq
+
+design-checks-%:
+	signoff run signoff/$*.toml -j $(DESIGN_CHECK_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-design-$*
 
 # Tile through placement
 tile-place:
