@@ -137,8 +137,8 @@ from a second review of the changed plan.
        request clears one register cycle before the fields.
      - Bench run ``commit_race`` (register reset during and just after a
        commit). Simulation has no reset skew, so the retiming itself rests on
-       the structure and on the crossing check of sign-off, which has not run
-       yet.
+       the structure and on the crossing check of sign-off, which passes on
+       the routed top (run 006).
    * - S3
      - serious
      - After a core reset the tiles keep their old next set and table, and

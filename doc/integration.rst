@@ -10,7 +10,8 @@ edge.
 Views
 =====
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds every view below from a clean checkout. The top's abstract
+and timing models are still to be written.
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +24,10 @@ The Makefile builds every view from a clean checkout.
      - GDS with the eight tiles and the SRAMs merged
    * - Abstract
      - LEF
-     - LEF
+     - not written yet
    * - Timing model
-     - Liberty at SS (0.63 V, 100 C) and FF
-     - Liberty at SS and FF
+     - Liberty at SS (0.63 V, 100 C), FF and TT
+     - not written yet
    * - Netlist
      - Verilog
      - Verilog, with the tiles as instances

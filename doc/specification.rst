@@ -572,7 +572,9 @@ Chains 0 to 3 run up the west column through all four tiles and back down, and
 chains 4 to 7 do the same in the east column. Each tile carries four up
 segments and four down segments. The turnarounds sit in the north channel.
 Chains 8 and 9 hold the top's own flops. ``scan_en`` and ``clk`` come up the
-column channel unregistered.
+column channel unregistered. The column chains are fixed by the floorplan, so
+the top's RTL connects them, and layout only swaps in the scan flops and
+stitches each tile's segments and chains 8 and 9 by location.
 
 
 Floorplan
