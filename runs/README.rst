@@ -1,0 +1,101 @@
+Runs
+====
+
+Each run that decided something has a record here. Timing is at SS for setup
+and FF for hold, in the ``func`` mode, one corner a session. Cells exclude
+fill, decap and tap cells. runs/signoff.csv holds the figures that the sign-off
+command wrote with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and stage
+     - Setup WNS / TNS (ps)
+     - Hold (ps)
+     - GRT overflow
+     - DRC
+     - Cells
+     - Utilization
+     - SLVT
+   * - 001
+     - tile, synthesis at 2, 3 and 4 taps
+     - met
+     -
+     -
+     -
+     - 16,840 / 18,369 / 20,076
+     -
+     -
+   * - 002
+     - tile, placed
+     - +28.3 / 0
+     - +0.8 (ideal clock)
+     -
+     -
+     - 20,685
+     - 58.7%
+     - 4.6%
+   * - 003
+     - tile, routed and final
+     - +27.5 / 0
+     - +4.5
+     - 0 (1 track in a middle pass)
+     - 0
+     - 23,429
+     - 63%
+     - 3.4%
+   * - 004
+     - top, placed
+     - +52.9 / 0
+     - -17.7 (ideal clock)
+     -
+     -
+     - 42,339
+     - 75%
+     - 1.0%
+   * - 004
+     - top, routed and final
+     - +4.3 / 0
+     - +2.0
+     - 5,001 tracks, none short of real tracks
+     - 0
+     - 47,579
+     - 76%
+     - 6.1%
+   * - 004
+     - flat, both levels, own check
+     - +4.3 / 0
+     - +7.2
+     -
+     -
+     -
+     -
+     -
+   * - 005
+     - top, power grid reworked, routed and final
+     - +41.1 / 0
+     - +7.1
+     - 6,206 tracks, 1 edge short of real tracks
+     - 0
+     - 48,586
+     - 76%
+     - 7.8%
+   * - 006
+     - sign-off of both levels: SIGNOFF PASS
+     - tile +34.8 / 0, top +55.9 / 0
+     - tile +7.6, top +6.8
+     -
+     - 0
+     - 23,429 / 48,586
+     - 62.6% / 76.0%
+     - 3.4% / 7.8%
+   * - 006
+     - flat, both levels, own check
+     - +27.5 / 0
+     - +7.1
+     -
+     -
+     -
+     -
+     -
