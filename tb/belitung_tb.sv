@@ -13,7 +13,7 @@ module belitung_tb;
   localparam int FIGURE_WINDOW = 2640;
 
   typedef enum int {IDLE, FULL, LINE, GAPPY, SPARSE, VECTORS} input_mode_t;
-  typedef enum int {CHANNEL, RANDOM, ZERO_OVERLAP} source_t;
+  typedef enum int {CHANNEL, RANDOM, ZERO_OVERLAP, ZERO_EVEN_START} source_t;
 
   // Clocks
   real clk_period = 1.0;
@@ -166,6 +166,8 @@ module belitung_tb;
     first = (core_up && segment.size() > 0) ? current().triple.size() : 0;
     for (int i = 0; i < 24; i++) begin
       if (source == ZERO_OVERLAP && (first + i) % 256 >= 256 - 8)
+        word[18*i +: 18] = '0;
+      else if (source == ZERO_EVEN_START && (first + i + 8) % 512 <= 8)
         word[18*i +: 18] = '0;
       else if (source == RANDOM)
         word[18*i +: 18] = 18'(data_rng.next());
@@ -653,6 +655,26 @@ module belitung_tb;
     return c;
   endfunction
 
+  // Settings that show a delay line entry left over from the tile's previous block. Beside the
+  // main tap only the last one is set, so a stale entry moves one of z[0] to z[2] alone, by at
+  // least 2 up or 16 down unless it lies in -7 to 0. From zero input the histories run 0, 4, 9, 6,
+  // 9, 6 and so on with v = -1 or 15, where such a move changes the decision. All other histories
+  // slice zero to 3 and end in 15, so h[8] is no longer 9, and the zero input at n = 8 shows it.
+  function automatic eq_config_t delay_load_config();
+    eq_config_t c;
+    c = default_config();
+    for (int s = 0; s < 3; s++) begin
+      c.tap[s][FFE_TAPS - 1] = 7'd63;
+      for (int h = 0; h < 16; h++)
+        c.dfe[s][h] = -8'sd17;
+      c.dfe[s][0] = 8'sd1;
+      c.dfe[s][4] = -8'sd15;
+      c.dfe[s][9] = 8'sd1;
+      c.dfe[s][6] = -8'sd15;
+    end
+    return c;
+  endfunction
+
   function automatic eq_config_t random_config();
     eq_config_t c;
     c = default_config();
@@ -887,6 +909,14 @@ module belitung_tb;
     wait_cycles(800);
     source = RANDOM;
     commit_config(random_config());
+    wait_cycles(900);
+
+    // Zero input from the overlap to the first symbol of every even block, at the line rate. With no
+    // idle slot a tile's previous block is n - 8, which ends on the overlap of the odd block n - 7,
+    // so channel data is left in the delay line.
+    input_mode = LINE;
+    source = ZERO_EVEN_START;
+    commit_config(delay_load_config());
     wait_cycles(900);
     drain_and_check(1'b0);
   endtask
