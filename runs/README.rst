@@ -99,3 +99,12 @@ command wrote with ``--record``.
      -
      -
      -
+   * - 007
+     - bench phase for the FFE delay line; bench, coverage, gates and mutants of both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     -
