@@ -20,10 +20,15 @@ RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 LOGS := $(BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 REPORTS := $(BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 SYNTH_DIR := $(BUILD)/synth
-# Synthesis and the equivalence reference both read this copy of the sources
-RTL_SNAPSHOT := $(addprefix $(SYNTH_DIR)/rtl,$(abspath $(VERILOG_FILES)))
+# Synthesis and the equivalence reference both read this copy of the sources. It is laid out by
+# the path inside the checkout, so that a build folder reused from a checkout elsewhere still
+# holds the copy that the equivalence step reads after synthesis was judged unchanged.
+RTL_SOURCES := $(patsubst $(PROJECT_ROOT)/%,%,$(abspath $(VERILOG_FILES)))
+RTL_SNAPSHOT := $(addprefix $(SYNTH_DIR)/rtl/,$(RTL_SOURCES))
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 
+# The flow's home on this machine, unless the environment names another
+FLOW_HOME ?= /opt/orfs/flow
 ORFS_BASE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LEVEL_CONFIG) \
              WORK_HOME=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT)
 orfs_value = $(shell $(ORFS_BASE) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
@@ -114,7 +119,7 @@ $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc: $(BUILD)/synth.digest
 	@mkdir -p $(RESULTS) $(LOGS) $(SYNTH_DIR)/reports
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
 	@mkdir -p $(SYNTH_DIR)/rtl
-	@cp --parents $(abspath $(VERILOG_FILES)) $(SYNTH_DIR)/rtl
+	@cd $(PROJECT_ROOT) && cp --parents $(RTL_SOURCES) $(SYNTH_DIR)/rtl
 	@VERILOG_FILES="$(RTL_SNAPSHOT)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_LIBS="$(SYNTH_LIBS)" DONT_USE_CELLS="$(ALL_DONT_USE)" NUM_CORES=$(NUM_CORES) \
 	SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_REPORTS=$(SYNTH_DIR)/reports \
 	SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
@@ -278,6 +283,11 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/inputs
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/inputs/stages
+	@# synthesis was judged by the content of the sources, so a copy missing from a build folder
+	@# of an older layout is taken again from the checkout, which holds the same content
+	@test -z "$(wildcard $(RTL_SNAPSHOT))" || test $(words $(wildcard $(RTL_SNAPSHOT))) -eq $(words $(RTL_SNAPSHOT)) \
+	  || { echo "equivalence: part of the synthesis copy of the sources is missing"; exit 1; }
+	@test -n "$(wildcard $(RTL_SNAPSHOT))" || { cd $(PROJECT_ROOT) && cp --parents $(RTL_SOURCES) $(SYNTH_DIR)/rtl; }
 	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(foreach library,$(SYNTH_LIBS),--lib $(library)) \
 	  $(foreach module,$(SYNTH_BLACKBOXES),--blackbox $(module)) \
 	  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) \
