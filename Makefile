@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 8
 FLOW := $(MAKE) --no-print-directory -f tools/flow.mk NUM_CORES=$(NUM_CORES)
 
 .PHONY: ci model flow-tests bench design-checks tile-place tile-equivalence tile-early tile-check \
-        tile-views top-synth top-place top-route top-early top-check vt-share bump-sources signoff clean
+        tile-views top-synth top-place top-route top-views top-early top-check vt-share bump-sources signoff clean
 
 ci: model flow-tests design-checks tile-place tile-equivalence tile-check tile-early top-early vt-share
 
@@ -69,6 +69,10 @@ top-place: tile-views
 top-route: top-place
 	$(TOP_FLOW) route final gds pictures
 
+# The top's hand-off views: abstract, a timing model at each corner, netlist, parasitics and GDS
+top-views: top-route
+	$(TOP_FLOW) views
+
 top-early: top-synth
 	signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) --early build/belitung_eq/results/asap7/belitung_eq/base/1_2_yosys.v \
 	  --out build/signoff-early-belitung_eq
@@ -93,7 +97,7 @@ bump-sources: top-place
 	python3 scripts/bump_sources.py $(TOP_REPORTS)/bumps.csv --die-height \
 	  $$(awk '/^DIEAREA/ {print $$8 / 1000}' build/belitung_eq/placed.def) --out signoff/belitung_eq.bumps.toml
 
-signoff: top-route bump-sources
+signoff: top-route top-views bump-sources
 	status=0; \
 	signoff run signoff/eq_tile.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) || status=1; \

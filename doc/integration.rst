@@ -10,8 +10,11 @@ edge.
 Views
 =====
 
-The Makefile builds every view below from a clean checkout. The top's abstract
-and timing models are still to be written.
+The Makefile builds every view below from a clean checkout (``make tile-views``
+and ``make top-views``; ``make signoff`` builds both). Each timing model is
+written in a session with its corner alone, from the functional constraints
+without their driving cells, so that each corner keeps its own clock-to-output
+delays.
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +27,10 @@ and timing models are still to be written.
      - GDS with the eight tiles and the SRAMs merged
    * - Abstract
      - LEF
-     - not written yet
+     - LEF, 228.312 x 368.280 um
    * - Timing model
      - Liberty at SS (0.63 V, 100 C), FF and TT
-     - not written yet
+     - Liberty at SS, FF and TT, built on the tile's models of the same corner
    * - Netlist
      - Verilog
      - Verilog, with the tiles as instances
@@ -74,7 +77,10 @@ crossing between them goes through the block's own synchronizers. The ADC bus
 has an input delay of 400 ps and the FEC bus an output delay of 450 ps, both
 against ``clk`` at the pins. The register port has 4.5 ns each way against
 ``cfg_clk``. The block keeps its own skew within 100 ps, and its clock
-insertion delay is given by its timing models.
+insertion delay is given by its timing models. The mean arrival of ``clk`` at
+the top's own registers, from its pin, is 349.5 ps at SS, 251.5 ps at TT and
+196.2 ps at FF (routed top, run 008); the tiles' registers lie within the
+block's skew of it.
 
 Resets
 ======

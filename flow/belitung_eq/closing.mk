@@ -16,3 +16,9 @@ export CLOCK_TREE_SDC_FILE = $(BELITUNG_ROOT)/constraints/belitung_eq.func.sdc
 
 # ECO on the routed top
 export ECO_TCL = $(BELITUNG_FLOW)/eco.tcl
+
+# Hand-off views: the top's abstract, and a timing model at each corner, each written in a session
+# with that corner alone. The typical model reads the tile's own typical model, which the tile's
+# run writes with the others.
+export VIEWS_SDC_FILE = $(BELITUNG_ROOT)/constraints/belitung_eq.func.sdc
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_DIR)/eq_tile_tt.lib $(RAM_LIBS)
