@@ -108,3 +108,12 @@ command wrote with ``--record``.
      -
      -
      -
+   * - 008
+     - whole sign-off again on the landed flow: SIGNOFF PASS; the top's hand-off views
+     - tile +34.8 / 0, top +55.9 / 0
+     - tile +7.6, top +6.8
+     -
+     - 0
+     - 23,429 / 48,586
+     - 62.6% / 76.0%
+     - 3.4% / 7.8%
