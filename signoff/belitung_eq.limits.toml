@@ -56,3 +56,9 @@ macro_mw.fakeregfile_64x64 = 3.0
 [[goal]]
 figure = "bench_triples_per_kcycle"
 min = 23000
+
+# Outline that the tile's 56% starting utilization gives, with channels of at most 10 um and the
+# south strip: 228.312 x 368.280 um (84,083 um2), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 84100
