@@ -21,7 +21,7 @@ TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 
-# SS libraries for setup and FF for hold, with the SRAMs' typical views at both
+# SS and FF libraries, each corner timed for setup and hold, with the SRAMs' typical views at both
 CHECK_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 check_corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*.lib*))))
@@ -34,12 +34,14 @@ CHECK_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CHECK_CELL_MODELS := $(wildcard $(CHECK_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
 CHECK_ICG_MODEL := $(wildcard $(CHECK_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_*.v)
 
+# The top's DEF places the tiles, which sets the column and row of each in the path classes
+TOP_DEF ?= $(TOP_RESULTS)/6_final.def
 CHECK_FLAT := python3 $(CHECK_ROOT)/scripts/flat_timing.py --timer "$(CHECK_TIMER)" --threads $(CHECK_THREADS) \
-  --top belitung_eq --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEF) \
+  --top belitung_eq --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEF) --floorplan $(TOP_DEF) \
   --partition eq_tile --partition-netlist $(TILE_NETLIST) --partition-spef $(TILE_SPEF) \
   --sdc func=$(CHECK_ROOT)/constraints/belitung_eq.func.sdc \
   --sdc shift=$(CHECK_ROOT)/constraints/belitung_eq.shift.sdc \
-  $(CHECK_CORNER_LIBS) --setup-corner ss --hold-corner ff --skew-limit 100
+  $(CHECK_CORNER_LIBS) --corners ss,ff --margin 20 --skew-limit 100
 
 flat-timing:
 	$(CHECK_FLAT) --checks timing --out $(CHECK_OUT)/flat-timing
