@@ -105,6 +105,7 @@ signoff: top-route top-views bump-sources
 	python3 scripts/vt_share.py --limit 32 $(TILE_FINAL) $(TOP_FINAL) || status=1; \
 	$(FLOW) LEVEL=eq_tile check-floorplan || status=1; \
 	$(TOP_FLOW) check-top-floorplan || status=1; \
+	$(TOP_FLOW) check-top-routed || status=1; \
 	exit $$status
 
 clean:
