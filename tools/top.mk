@@ -1,5 +1,5 @@
-# Top level: stand-in tile views until the tile has its own, pictures and the floorplan check:
-#   make -f tools/top.mk place cts route pictures check-top-floorplan
+# Top level: stand-in tile views until the tile has its own, pictures and the floorplan checks:
+#   make -f tools/top.mk place cts route pictures check-top-floorplan check-top-routed
 
 export LEVEL := belitung_eq
 include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
@@ -55,5 +55,10 @@ check-top-floorplan: $(BUILD)/placed.def
 	python3 $(PROJECT_ROOT)/scripts/check_top_floorplan.py --def $(BUILD)/placed.def --config $(LEVEL_CONFIG) \
 	  $(foreach lef,$(STAGE_LEFS),--lef $(lef))
 
-.PHONY: tile-views pictures top-layout check-top-floorplan
+# Top signals over the tiles and the crossings between rows, on the routed top
+check-top-routed: $(RESULTS)/6_final.def
+	python3 $(PROJECT_ROOT)/scripts/check_routed_top.py --def $< $(foreach lef,$(STAGE_LEFS),--lef $(lef)) \
+	  --report $(REPORTS)/check_top_routed.rpt
+
+.PHONY: tile-views pictures top-layout check-top-floorplan check-top-routed
 .PRECIOUS: $(BUILD)/%.def
