@@ -12,7 +12,8 @@ SIGNOFF_CORES ?= 8
 FLOW := $(MAKE) --no-print-directory -f tools/flow.mk NUM_CORES=$(NUM_CORES)
 
 .PHONY: ci model flow-tests bench design-checks tile-place tile-equivalence tile-early tile-check \
-        tile-views top-synth top-place top-route top-views top-early top-check vt-share bump-sources signoff clean
+        tile-views top-synth top-place top-route top-views top-early top-check vt-share bump-sources signoff clean \
+        handoff-views handoff handoff-commit handoff-compare
 
 ci: model flow-tests design-checks tile-place tile-equivalence tile-check tile-early top-early vt-share
 
@@ -97,7 +98,7 @@ bump-sources: top-place
 	python3 scripts/bump_sources.py $(TOP_REPORTS)/bumps.csv --die-height \
 	  $$(awk '/^DIEAREA/ {print $$8 / 1000}' build/belitung_eq/placed.def) --out signoff/belitung_eq.bumps.toml
 
-signoff: top-route top-views bump-sources
+signoff: top-route top-views bump-sources handoff-views
 	status=0; \
 	signoff run signoff/eq_tile.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) || status=1; \
@@ -107,6 +108,44 @@ signoff: top-route top-views bump-sources
 	$(TOP_FLOW) check-top-floorplan || status=1; \
 	$(TOP_FLOW) check-top-routed || status=1; \
 	exit $$status
+
+# Hand-off package for chip integration, from the signed-off build of both levels; the layout and
+# sign-off are never run again here. The views are copied with a neutral first line, so that the
+# copies kept in handoff/ can be compared with each new build (the [[rebuilt]] entries of sign-off).
+#   make handoff RUN=009      the whole package in build/handoff, with its manifest
+#   make handoff-commit       what handoff/ keeps of it
+#   make handoff-compare      build/handoff against handoff/manifest.csv
+HANDOFF_LEVELS := eq_tile belitung_eq
+HANDOFF := python3 scripts/handoff.py --build build --out build/handoff
+FLOW_HOME ?= /opt/orfs/flow
+HANDOFF_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+HANDOFF_LEFS := $(HANDOFF_LEF_DIR)/asap7_tech_1x_201209.lef $(sort $(wildcard $(HANDOFF_LEF_DIR)/asap7sc7p5t_28_*_1x_*.lef)) \
+                $(HANDOFF_LEF_DIR)/fakeregfile_128x64.lef $(HANDOFF_LEF_DIR)/fakeregfile_64x64.lef
+OPENROAD_EXE ?= openroad
+
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifeq ($(strip $(RUN)),)
+$(error make handoff needs the name of the run, for example make handoff RUN=009)
+endif
+endif
+
+# Within make signoff the views are copied once the top's are written
+handoff-views: $(if $(filter signoff,$(MAKECMDGOALS)),top-views)
+	$(HANDOFF) views $(foreach level,$(HANDOFF_LEVELS),--level $(level))
+
+handoff: handoff-views
+	$(HANDOFF) package --run $(RUN) $(foreach level,$(HANDOFF_LEVELS),--level $(level)) \
+	  $(foreach lef,$(HANDOFF_LEFS),--lef $(lef)) --openroad "$(OPENROAD_EXE)" --threads 4 \
+	  --chains eq_tile:scan_up_in:scan_up_out --chains eq_tile:scan_dn_in:scan_dn_out \
+	  --chains belitung_eq:scan_in:scan_out \
+	  --scan-check eq_tile:scan-shift-tile --scan-check belitung_eq:scan-shift-top \
+	  $(foreach check,flat-timing skew scan-shift-tile scan-shift-top x-check,--check $(check))
+
+handoff-commit:
+	$(HANDOFF) commit --into handoff
+
+handoff-compare:
+	$(HANDOFF) compare --manifest handoff/manifest.csv
 
 clean:
 	rm -rf build/*

@@ -16,6 +16,23 @@ sdc = ["constraints/eq_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/eq_tile.shift.sdc"]
 
+# Hand-off views kept in the checkout, against the copies of this build
+[[rebuilt]]
+committed = "handoff/views/eq_tile.lef"
+built = "build/handoff/views/eq_tile.lef"
+
+[[rebuilt]]
+committed = "handoff/views/eq_tile_ss.lib"
+built = "build/handoff/views/eq_tile_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/views/eq_tile_ff.lib"
+built = "build/handoff/views/eq_tile_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/views/eq_tile_tt.lib"
+built = "build/handoff/views/eq_tile_tt.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_up_out*", "scan_dn_out*"]
