@@ -147,5 +147,42 @@ handoff-commit:
 handoff-compare:
 	$(HANDOFF) compare --manifest handoff/manifest.csv
 
+# Pictures of both routed levels in build/pictures, drawn from the DEF, guides and reports that the
+# layout runs left in build/; no stage of the layout is run again
+PICTURES := build/pictures
+FLOW_HOME ?= /opt/orfs/flow
+PICTURE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_CELL_LEFS := $(addprefix $(PICTURE_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                     asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+PICTURE_RAM_LEFS := $(addprefix $(PICTURE_LEF_DIR)/,fakeregfile_128x64.lef fakeregfile_64x64.lef)
+PICTURE_TILE_LEF := build/eq_tile/views/eq_tile.lef
+TOP_DEF := $(dir $(TOP_FINAL))6_final.def
+TILE_DEF := $(dir $(TILE_FINAL))6_final.def
+TOP_GUIDES := $(dir $(TOP_FINAL))route.guide
+# Report of the last global route of the stage, after the repairs. The capacity model follows the
+# top's routing settings: the share of each layer held back, and M7 closed over the tiles.
+TOP_CONGESTION := $(TOP_REPORTS)/congestion_post_recover_power.rpt
+TOP_CAPACITY := --layers M2-M7 --closed eq_tile:M7 \
+  $(shell sed -n 's/^set_global_routing_layer_adjustment \(M[0-9]\) \([0-9.]*\)$$/--adjustment \1:\2/p' flow/belitung_eq/routing.tcl)
+DRAW_LAYOUT := QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(PICTURES) openroad -threads 4 -exit flow/pictures/open_layout.tcl
+
+pictures: $(PICTURE_CELL_LEFS) $(PICTURE_RAM_LEFS) $(PICTURE_TILE_LEF) $(TOP_DEF) $(TILE_DEF) $(TOP_GUIDES) $(TOP_CONGESTION)
+	mkdir -p $(PICTURES)
+	rm -f $(PICTURES)/*.png
+	PICTURE_LEFS="$(PICTURE_CELL_LEFS) $(PICTURE_TILE_LEF) $(PICTURE_RAM_LEFS)" PICTURE_DEF=$(TOP_DEF) \
+	  PICTURE_SCRIPT=flow/pictures/top.tcl $(DRAW_LAYOUT) > $(PICTURES)/top.log 2>&1 \
+	  || { tail -20 $(PICTURES)/top.log; exit 1; }
+	PICTURE_LEFS="$(PICTURE_CELL_LEFS)" PICTURE_DEF=$(TILE_DEF) \
+	  PICTURE_SCRIPT=flow/pictures/tile.tcl $(DRAW_LAYOUT) > $(PICTURES)/tile.log 2>&1 \
+	  || { tail -20 $(PICTURES)/tile.log; exit 1; }
+	python3 flow/pictures/congestion.py --def $(TOP_DEF) --guides $(TOP_GUIDES) --report $(TOP_CONGESTION) \
+	  --tech-lef $(firstword $(PICTURE_CELL_LEFS)) --macro-lef $(PICTURE_TILE_LEF) \
+	  $(foreach lef,$(PICTURE_RAM_LEFS),--macro-lef $(lef)) $(TOP_CAPACITY) \
+	  --title "BELITUNG_EQ GLOBAL-ROUTE CONGESTION" --out $(PICTURES)/top_congestion.png
+	python3 flow/pictures/mark.py --generator "make pictures (flow/pictures)" \
+	  $(addprefix $(PICTURES)/,top.png top_small.png strip.png top_clock.png top_congestion.png tile_density.png tile_clock.png)
+
+.PHONY: pictures
+
 clean:
 	rm -rf build/*
