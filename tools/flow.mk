@@ -59,7 +59,7 @@ EQUIVALENCE_CLOCKS ?= clk
 
 .PHONY: synth floorplan global-place place placed-def report-placed equivalence early check-floorplan \
         cts grt route eco final gds views picture report-cts report-grt report-route report-eco \
-        report-final clean-layout clean-level FORCE
+        report-final census clean-layout clean-level FORCE
 
 # Each stage is redone when the content of its inputs changes. The make flow follows file times
 # alone and is given the netlist with -o, so a stale layout is removed here.
@@ -249,6 +249,19 @@ define report_stage
 	  || { tail -20 $(REPORTS)/$(1)_$(word 1,$(2))_$(word 3,$(2)).rpt; exit 1; }
 	@grep -E '^stage:' $(REPORTS)/$(1)_$(word 1,$(2))_$(word 3,$(2)).rpt | sed 's/^stage:/$(1) $(word 1,$(2)) $(word 3,$(2)):/'
 endef
+
+# Cells of each stage by kind and by the step that added them, from each stage's database as DEF
+CENSUS_STAGES := floorplan:2_floorplan placed:3_place clock_tree:4_cts global_route:5_1_grt \
+                 routed:5_route eco:5_4_eco
+census: $(foreach stage,$(CENSUS_STAGES),$(BUILD)/census/$(lastword $(subst :, ,$(stage))).def)
+	python3 $(PROJECT_ROOT)/scripts/cell_census.py \
+	  $(foreach stage,$(CENSUS_STAGES),--stage $(firstword $(subst :, ,$(stage)))=$(BUILD)/census/$(lastword $(subst :, ,$(stage))).def) \
+	  --json $(BUILD)/census/census.json | tee $(BUILD)/census/census.txt
+
+$(BUILD)/census/%.def: $(RESULTS)/%.odb
+	@mkdir -p $(BUILD)/census
+	STAGE_ODB=$< STAGE_DEF=$@ $(PNR_EXE) -no_init -exit $(PROJECT_ROOT)/flow/belitung_eq/write_stage_def.tcl \
+	  > $(BUILD)/census/$*.log 2>&1 || { tail -20 $(BUILD)/census/$*.log; exit 1; }
 
 # The placed design as DEF and netlist, for openroad, pictures and sign-off
 placed-def: $(BUILD)/placed.def
