@@ -8,3 +8,9 @@ set_opt_config -keep_port_buffers 1
 if {[info exists ::env(LEVEL_PRE_FLOORPLAN_TCL)] && $::env(LEVEL_PRE_FLOORPLAN_TCL) ne ""} {
   source $::env(LEVEL_PRE_FLOORPLAN_TCL)
 }
+
+# A level that sets CROSSTALK_REPAIR to 0 gets no buffers against crosstalk, which no limit of the
+# sign-off asks for
+if {[info exists ::env(CROSSTALK_REPAIR)] && $::env(CROSSTALK_REPAIR) eq "0"} {
+  set_signoff_parts -noise_cures 0
+}
