@@ -66,18 +66,35 @@ export EQUIVALENCE_CLOCKS = clk cfg_clk
 
 # Power grid
 export PDN_TCL = $(BELITUNG_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(BELITUNG_FLOW)/channels.tcl
 export PRE_FINAL_REPORT_TCL = $(BELITUNG_FLOW)/final_report.tcl
 
 # Placement
-export PLACE_DENSITY = 0.55
+# The strip's logic spreads over the whole strip rather than packing at 55% under the middle of
+# the ADC bus, where the feeder's regrouping crosses it. The routability target leaves a third of
+# the capacity for the hold, repair and clock cells that come after placement, which at the
+# stock target overflowed the strip's horizontal layers where the feeder and lanes cross the
+# SRAM array.
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.65
+export PRE_GLOBAL_PLACE_TCL = $(BELITUNG_FLOW)/place_pre.tcl
+
+# Timing-driven placement keeps no buffers of its own. It had put 9,700 in at half spread, against
+# wires that shrank as the cells settled, and they crowded the strip. The repair after placement
+# buffers what the settled wires need.
+export GPL_KEEP_OVERFLOW = 0
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(BELITUNG_FLOW)/routing.tcl
+
+# No buffers against crosstalk. No limit asks for them, and over the SRAM array and into the tiles
+# they added 9,000 buffers to the nets that cross it.
+export CROSSTALK_REPAIR = 0
 
 # Clock tree and routing
 include $(BELITUNG_FLOW)/closing.mk

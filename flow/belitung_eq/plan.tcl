@@ -154,4 +154,19 @@ namespace eval ::plan {
     }
     return $points
   }
+
+  # Nets between two tiles, which cross a channel from pin to pin
+  proc crossing_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+      set iterms [$net getITerms]
+      if {[llength $iterms] != 2 || [llength [$net getBTerms]] != 0} {
+        continue
+      }
+      if {[lmap iterm $iterms {[[$iterm getInst] getMaster] getName}] eq {eq_tile eq_tile}} {
+        lappend nets $net
+      }
+    }
+    return $nets
+  }
 }
