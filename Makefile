@@ -9,6 +9,8 @@ SHELL := /bin/bash
 
 NUM_CORES ?= 6
 SIGNOFF_CORES ?= 8
+# For example --record after a change that moves the figures, or --release
+SIGNOFF_FLAGS ?=
 FLOW := $(MAKE) --no-print-directory -f tools/flow.mk NUM_CORES=$(NUM_CORES)
 
 .PHONY: ci model flow-tests bench design-checks tile-place tile-equivalence tile-early tile-check \
@@ -100,8 +102,8 @@ bump-sources: top-place
 
 signoff: top-route top-views bump-sources handoff-views
 	status=0; \
-	signoff run signoff/eq_tile.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/eq_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -f tools/checks.mk flat-timing skew scan-shift x-check || status=1; \
 	python3 scripts/vt_share.py --limit 32 $(TILE_FINAL) $(TOP_FINAL) || status=1; \
 	$(FLOW) LEVEL=eq_tile check-floorplan || status=1; \
@@ -150,7 +152,6 @@ handoff-compare:
 # Pictures of both routed levels in build/pictures, drawn from the DEF, guides and reports that the
 # layout runs left in build/; no stage of the layout is run again
 PICTURES := build/pictures
-FLOW_HOME ?= /opt/orfs/flow
 PICTURE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_CELL_LEFS := $(addprefix $(PICTURE_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
                      asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
