@@ -117,3 +117,21 @@ command wrote with ``--record``.
      - 23,429 / 48,586
      - 62.6% / 76.0%
      - 3.4% / 7.8%
+   * - 009
+     - top laid out again for its global route; whole sign-off: SIGNOFF PASS
+     - tile +34.8 / 0, top +123.9 / 0
+     - tile +7.6, top +7.1
+     - 6 tracks at the first route, 4 at the last, all with free tracks
+     - 0
+     - 23,429 / 34,428
+     - 62.6% / 74.4%
+     - 3.4% / 3.7%
+   * - 009
+     - flat, both levels, setup and hold at SS and FF, own check
+     - +27.5 / 0
+     - +7.3 (FF), +20.8 (SS)
+     -
+     -
+     -
+     -
+     -
