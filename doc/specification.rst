@@ -31,15 +31,26 @@ Levels and names
    * - Tile
      - ``eq_tile``
      - 8 (``u_tile_0`` to ``u_tile_7``), hardened once
-     - planned: about 28,000
+     - about 19,100 at synthesis, 23,400 placed and routed
    * - Top
      - ``belitung_eq``
      - 1
-     - planned: about 15,000 of its own, plus 24 SRAMs
+     - about 22,600 of its own at synthesis, 34,400 placed and routed, plus 24
+       SRAMs
 
 Tile k sits in column k div 4 (west column 0) and row r = k mod 4, counted from
-the south. The feed-forward length ``FFE_TAPS`` is 3 and may be set from 2 to 4.
-It moves the size of the design more than any other parameter.
+the south. The feed-forward length ``FFE_TAPS`` is 4, the largest of the
+accepted 2 to 4. It moves the size of the design more than any other parameter.
+
+The plan estimated about 28,000 cells a tile and 15,000 for the top's own
+logic, or about 239,000 placed cells with eight tiles. The cell counts above
+are those of the final layout (run 009), so the whole block is
+8 x 23,429 + 34,428 = 221,860 placed cells, not counting tap, filler and decap
+cells. The tile comes out smaller than planned because the DFE and the FFE map
+to fewer, larger cells. The top's own logic comes out larger because the
+feeder's regrouping and the lane interface hold wide multiplexers, and the top
+adds about 4,600 hold buffers and 2,200 timing buffers in layout. No function
+was added or taken out to meet the estimate.
 
 
 Function
