@@ -2,11 +2,12 @@
 belitung-eq design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and recomputed
-its budgets. Every case below held against the plan as it stood, and the plan
-was changed for each. Cases R1 to R11 come from the first review and S1 to S3
-from a second review of the changed plan.
+Before any design work the plan was read against the requirements alone.
+Concrete cases were worked through it step by step and its budgets were
+recomputed. Every case below failed against the plan as it stood, and the plan
+was changed for each. Cases R1 to R11 come from the first pass and S1 to S3
+from a second pass over the changed plan. The last column names the runs that
+now cover each case, or says what stays uncovered.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +38,8 @@ from a second review of the changed plan.
      - At the first word the delay line is zero, the history is 0 and the sums
        restart.
      - Bench run ``line_rate`` with idle slots, and every run in the
-       four-state simulator. Gate simulation from random and all-ones starts
-       is part of sign-off and has not run yet.
+       four-state simulator. Sign-off's gate simulation of the routed
+       netlists of both levels passes (runs 006, 008 and 009).
    * - R3
      - serious
      - With 23 of 24 input words valid, slot 90 is idle. An update released a
@@ -73,8 +74,10 @@ from a second review of the changed plan.
        scan chains cannot turn round and row 3's decision inputs float.
      - A channel of just under 10 um above each column holds the turnarounds
        and ties.
-     - The top's floorplan check (north channel, ties, zero-offset nets).
-       Top routing and the scan shift simulation have not run yet.
+     - The top's floorplan check (north channel, ties, zero-offset nets), the
+       routed top's crossing check (every crossing one straight wire, run
+       009), and the scan shift simulation through all ten top chains, which
+       turn round in the north channel (runs 006, 008 and 009).
    * - R7
      - minor
      - With scan flops at SS, about 820 ps of a 1 ns cycle is left for logic,
@@ -95,10 +98,10 @@ from a second review of the changed plan.
      - The last FEC word of block n can hold units of block n+1. If an overflow
        drops block n+1, 8 or 16 triples of block n never leave.
      - Those units are sent as zero.
-     - Model test of the zero units. No full-rate input pattern reaches the
-       case in the RTL, because every overrun found stores a multiple of three
-       blocks, so the bench run ``overflow`` cannot show it. This is an open
-       gap in the bench.
+     - Model test of the zero units only. No full-rate input pattern reaches
+       the case in the RTL, because every overrun found stores a multiple of
+       three blocks, so the bench run ``overflow`` cannot show it. The RTL
+       behaviour in this case is uncovered by any test.
    * - R10
      - minor
      - A one-cycle core reset lets units and sums from before it reach the
@@ -151,7 +154,7 @@ from a second review of the changed plan.
      - Bench runs ``reset_defaults`` and ``core_reset`` (a commit during the
        reset applies from block 0).
 
-The reviewers found these parts sound: the throughput of 23.27 triples per
+These parts were worked through and held: the throughput of 23.27 triples per
 cycle, at most 11 feeder writes per cycle on distinct banks, the feeder read
 proof, the decision-bank enumeration with its 2r round trip, three banks for
 each FEC word, block order, the tile area at 56%, the tile and south-edge pin
