@@ -5,16 +5,20 @@ belitung-eq integration notes
 belitung-eq is handed over as a hard block for one wavelength. The chip
 carries 800G on six wavelengths, so it places six instances, each between its
 own timing recovery and FEC decoder. Both neighbors sit on the block's south
-edge.
+edge. The figures below come from the final layout (run 009) and its sign-off,
+and each names its run.
 
-Views
-=====
+Views and hand-off package
+==========================
 
-The Makefile builds every view below from a clean checkout (``make tile-views``
-and ``make top-views``; ``make signoff`` builds both). Each timing model is
-written in a session with its corner alone, from the functional constraints
-without their driving cells, so that each corner keeps its own clock-to-output
-delays.
+The Makefile builds every view from a clean checkout (``make signoff`` builds
+both levels and signs them off), and ``make handoff RUN=NAME`` then assembles
+the package in ``build/handoff``. The folder ``handoff/`` of the repository
+keeps the readable part of it and a manifest with the size and SHA-256 of
+every file, so that the GDS, netlists and parasitics of a later build can be
+compared with those that were signed off. Each timing model is written in a
+session with its corner alone, from the functional constraints without their
+driving cells, so that each corner keeps its own clock-to-output delays.
 
 .. list-table::
    :header-rows: 1
@@ -24,34 +28,98 @@ delays.
      - Top (``belitung_eq``)
    * - Layout
      - GDS
-     - GDS with the eight tiles and the SRAMs merged
+     - GDS with the eight tiles merged (the SRAMs are empty abstracts)
    * - Abstract
-     - LEF
+     - LEF, 108.0 x 58.05 um
      - LEF, 228.312 x 368.280 um
    * - Timing model
      - Liberty at SS (0.63 V, 100 C), FF and TT
-     - Liberty at SS, FF and TT, built on the tile's models of the same corner
+     - Liberty at SS, FF and TT, built on the tile's model of the same corner
    * - Netlist
-     - Verilog
-     - Verilog, with the tiles as instances
+     - Verilog, with and without tap, filler and decap cells
+     - Verilog, with the tiles as instances, with and without physical cells
    * - Parasitics
      - SPEF
      - SPEF
    * - Constraints
-     - SDC for the functional and scan shift modes
-     - SDC for the functional and scan shift modes
+     - SDC of the functional and scan shift modes
+     - SDC of the functional and scan shift modes
+   * - Pins
+     - ``handoff/pins/pins.csv`` (name, edge, layer, position)
+     - ``handoff/pins/pins.csv``, and the Pin order document
+   * - Scan
+     - ``handoff/scan/`` (ports, clock, length and flop order of each chain)
+     - ``handoff/scan/``
 
 The SRAM macros have typical-only views. Timing through them carries a 10%
-derate, and power figures that rest on them are estimates.
+derate, and every figure that rests on them is an estimate.
 
-Pins
-====
+Outline, layers and keep-outs
+=============================
 
-The Pin order document gives the place of every pin. The ADC bus and then the
-FEC bus run from west to east along the south edge, each with its valid at its
-west end, in the order of symbol index, then stream, then bit, LSB first. The
-register port, clocks, resets and scan pins are on the west edge, within the
-height of the strip. The north and east edges have no pins.
+The block is 228.312 x 368.280 um (84,083 um\ :sup:`2`) with its origin at the
+south-west corner. The top routes signals on M2 to M7 and the tiles on M2 to
+M6. M8 and M9 hold the supply mesh only. The chip must not route over the
+block on any layer up to M9, and must keep its own cells out of the outline.
+The block's supply pins are its M9 straps: VDD and VSS alternate every 20 um
+from x = 4.156 um, one strap of 1.8 um a column, and run the full height.
+
+The static IR drop was analysed with the block fed from a bump array above it.
+Each rail has a square array of bumps at a pitch of 40 um, the VSS array offset
+by half a pitch in both directions, so that 12 bump columns stand 20 um apart
+over the M9 straps (60 VDD and 54 VSS bumps). Each bump was taken as five feed
+points on its strap, spread over a 16 um pad. The chip's bumps must sit on
+these straps at these sites, or the drop must be analysed again.
+
+Pins and budgets
+================
+
+The Pin order document gives the place of every pin, and ``handoff/pins/pins.csv``
+lists each with its layer and coordinates. The ADC bus and then the FEC bus run
+from west to east along the south edge on M5, each with its valid at its west
+end, in the order of symbol index, then stream, then bit, LSB first. The
+register port, clocks, resets and scan pins are on the west edge on M4, within
+the height of the strip. The north and east edges have no pins.
+
+Every port budget is counted from the mean arrival of ``clk`` (or
+``cfg_clk``) at the block's registers, not from the clock pin. The chip's
+neighbors must therefore see a clock that is late by the block's insertion
+delay (next section), or take the difference out of their own budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Slack inside at SS (run 009)
+   * - ``adc_data``, ``adc_valid``
+     - ``clk``
+     - input delay 400 ps, so 600 ps less setup inside
+     - met (port to strip +197.0 ps in the flat check)
+   * - ``fec_data``, ``fec_valid``
+     - ``clk``
+     - output delay 450 ps
+     - met (strip to port +147.6 ps in the flat check)
+   * - ``cfg_*``
+     - ``cfg_clk``
+     - 4.5 ns each way
+     - met
+   * - ``scan_in[0:8]``, ``scan_out[0:8]``
+     - ``clk``
+     - those of the data buses
+     - met
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``cfg_clk``
+     - those of the register port
+     - met
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - asynchronous, at most 1 ns from pin to the synchronizer
+     - met
+
+Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it and every output
+with a load of 5 fF.
 
 Clocks
 ======
@@ -73,60 +141,125 @@ Clocks
      - 30 ps setup, 10 ps hold
 
 The two clocks are asynchronous to each other in the functional mode, and every
-crossing between them goes through the block's own synchronizers. The ADC bus
-has an input delay of 400 ps and the FEC bus an output delay of 450 ps, both
-against ``clk`` at the pins. The register port has 4.5 ns each way against
-``cfg_clk``. The block keeps its own skew within 100 ps, and its clock
-insertion delay is given by its timing models. The mean arrival of ``clk`` at
-the top's own registers, from its pin, is 349.5 ps at SS, 251.5 ps at TT and
-196.2 ps at FF (routed top, run 008); the tiles' registers lie within the
-block's skew of it.
+crossing between them goes through the block's own synchronizers. ``clk``
+enters on the west edge, crosses the strip and rises in the column channel,
+where a tap buffer at each row feeds the ``clk`` pins of both tiles of that
+row. The insertion delay of ``clk``, the mean arrival at the top's registers
+from the pin, is:
 
-Resets
-======
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay (ps)
+     - Range over the top's registers (ps)
+   * - SS
+     - 358.7
+     - 343.8 to 379.2
+   * - TT
+     - 260.6
+     - 248.3 to 274.5
+   * - FF
+     - 204.9
+     - 192.6 to 215.9
+
+These come from the top's timing model sessions (run 009). The tiles'
+registers lie within the block's skew of the same mean. Over all 41,629
+registers of the block, tiles included, the flat check finds 26.5 ps of skew at
+SS and 31.5 ps at FF (run 009), against the 100 ps that the block may use. The
+block has one clock pin per clock, so the chip's tree has no skew to keep
+inside the block. It must drive ``clk`` with a slew within the table of the
+timing model, and align its neighbors' clocks as the port budgets above
+require.
+
+Resets and configuration
+========================
 
 ``rst_n`` and ``cfg_rst_n`` are active low. They may be asserted at any time
 without a clock and are released synchronously inside the block, so the chip
 needs no reset synchronizer of its own for them. Either reset may be used
 alone. A core reset clears the data path and adaptation and keeps the
 registers, and a register reset clears the registers and leaves traffic
-running. The Specification (Clocks, resets and test) gives the first cycle in
-which each port accepts a transfer after each reset.
+running.
 
-Power
-=====
-
-The block has one supply, VDD and VSS, with no power switches. It is fed from
-a bump array above it through an M8 and M9 mesh. The bump sites and the mesh
-are given in the Specification (Floorplan). The static IR-drop limit of 3% is
-shared inside the block as 2.0% for the top and 1.0% for the tile. The drop
-in the chip's own supply network up to the bumps is outside this limit. Each SRAM is counted at 3 mW.
-
-The block uses metal up to M9. Signals route to M7 at the top and to M6 in the
-tiles, and M8 and M9 carry power only. The chip must not route over the
-block.
-
-Tiles
-=====
-
-The tile is hardened once and placed eight times in two columns of four.
-Instances ``u_tile_0`` to ``u_tile_3`` form the west column, from south to
-north, and ``u_tile_4`` to ``u_tile_7`` the east column. The east column is
-mirrored about the y axis (MY), so both columns face the column channel with
-their ``clk`` and ``scan_en`` pins. The top reads the tile through its LEF and
-timing models, and routes no signal over a tile. Every net that crosses a
-channel between two tiles connects pins at the same x.
-
-The top also owns the parts of the column that no tile contains. It ties the
-unused feed lane 3 inputs of rows 1 to 3 in the channels, ties the decision
-inputs of row 3 in the north channel, and closes the four scan turnarounds of
-each column there.
+Counting the first ``clk`` edge at which ``rst_n`` is sampled high as edge 1,
+the block takes ``adc_valid`` from edge 47 on. ``fec_valid`` is low from the
+third ``clk`` edge after ``rst_n`` falls. Counting the first ``cfg_clk`` edge at
+which ``cfg_rst_n`` is sampled high as edge 1, the register port registers its
+first request at edge 4 and raises ``cfg_ack`` at edge 5. The register port is
+a request and acknowledge handshake on ``cfg_clk``: the master holds
+``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` until it samples the
+one-cycle ``cfg_ack`` pulse, so an access takes at least three cycles. The
+Specification (Clocks, resets and test) and the Interface document give every
+case.
 
 Scan
 ====
 
-Ten chains run in the scan shift mode with ``scan_en`` high and both clocks at
-100 MHz. Chains 0 to 3 pass up and back down through the four west tiles,
-chains 4 to 7 through the four east tiles, and chains 8 and 9 through the top's
-own flops. The chip's test controller connects ``scan_in`` and ``scan_out``
-directly.
+Ten chains shift in the scan shift mode, with ``scan_en`` high and both clocks
+at 100 MHz. Chains 0 to 3 pass up and back down through the four west tiles,
+chains 4 to 7 through the four east tiles, and chain 8 through the top's own
+flops on ``clk``. Chain 9 holds the register port's flops and shifts on
+``cfg_clk``. The tile chains hold 573 or 574 flops in each tile, a top chain
+through a column 4,588 or 4,592 flops, chain 8 4,903 and chain 9 537 (42,160
+in all). ``handoff/scan/chains.csv`` gives
+each chain's ports, clock, length and inversion, and the other files there the
+flops in shift order. The scan shift simulation passes through every chain of
+both levels (run 009).
+
+``scan_en`` is held high for the whole shift and low in the functional mode,
+and the shift mode's timing is signed off with it held high, so it must settle
+before the first shift edge. The chip's test controller connects ``scan_in``
+and ``scan_out`` directly.
+
+Power
+=====
+
+The block has one supply, VDD and VSS, with no power switches. The static IR
+drop limit of 3% is shared as 2.0% for the top and 1.0% for the tile. Sign-off
+finds 1.89% on VDD at the top and 0.29% in the tile (run 009). The drop in the chip's
+own network up to the bumps is outside this budget.
+
+Power at TT on the workload bench is given below (run 009). The activity comes
+from the bench run ``workload``, a sustained full-rate input with adaptation
+on (6,960 ns), which sign-off records and applies to the routed top. The tiles
+are counted inside the total, each at the figure of its own sign-off, since
+their timing models carry no power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Source
+   * - Eight tiles
+     - 83.2
+     - each tile's own sign-off, 10.39 mW a tile
+   * - 24 SRAMs, at 3 mW each
+     - 72.0
+     - the specification's estimate
+   * - 24 SRAMs, their Liberty models
+     - 132.8
+     - the models' own power, counted on top of the estimate
+   * - The top's own cells
+     - 21.1
+     - registers 7.5, logic 5.7, clock tree and gates 3.4, repair, hold and
+       port buffers 4.5
+   * - Total
+     - 309.0
+     - sign-off's figure
+
+The SRAM figures are estimates. Sign-off counts each SRAM twice: once by its
+typical-only Liberty model and once at the 3 mW that the specification asks
+for, so the total is high by the models' share.
+
+Known weaknesses and open items
+===============================
+
+* Global routing of the top ends with 4 tracks of overflow against the
+  adjusted capacity, one track on each of four gcell edges, all with free real
+  tracks (run 009). Detailed routing has no violation.
+* Hold at FF is +7.1 ps at the top, +7.6 ps in the tile and +7.3 ps in the
+  flat check, with the 10 ps hold uncertainty inside (run 009). At SS it is
+  +22.2, +20.0 and +20.8 ps.
+* Timing, power and IR drop through the SRAMs rest on typical-only views.
