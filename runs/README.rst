@@ -135,3 +135,12 @@ command wrote with ``--record``.
      -
      -
      -
+   * - 010
+     - release 1.0 from a clean clone, layout equal to run 009: SIGNOFF PASS with the release bars
+     - tile +34.8 / 0, top +123.9 / 0
+     - tile +7.6, top +7.1
+     - 6 tracks at the first route, 4 at the last
+     - 0
+     - 23,429 / 34,428
+     - 62.6% / 74.4%
+     - 3.4% / 3.7%
