@@ -1,0 +1,120 @@
+==========================
+belitung-eq release 1.0
+==========================
+
+Release 1.0 is commit c22ec2d on main. The release run (run 010) built
+it from a clean clone with an empty build folder: ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt both levels from the RTL to GDS and ran the
+sign-off of each with its release bars, then the project's own checks, and
+``make handoff RUN=010`` assembled the hand-off package. Both levels gave
+SIGNOFF PASS with nothing open, and every own check passed::
+
+    SIGNOFF PASS eq_tile: 27 passed; not applicable: lock, frozen, macros, antenna, levels, goals, faults
+    SIGNOFF PASS belitung_eq: 30 passed; not applicable: lock, frozen, antenna, faults
+
+The rebuilt layouts are byte for byte those of run 009, whose whole sign-off
+also passed the lock check in the work tree.
+
+What is delivered
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where it lies
+   * - GDS of the tile and of the top
+     - ``build/handoff/eq_tile/``, ``build/handoff/belitung_eq/`` (by checksum
+       in ``handoff/manifest.csv``)
+   * - LEF of both levels
+     - ``handoff/views/`` and the package
+   * - Timing models at SS, FF and TT of both levels
+     - ``handoff/views/`` and the package
+   * - Routed netlists, with and without physical cells, and SPEF
+     - the package (by checksum in the manifest)
+   * - Constraints of the ``func`` and ``shift`` modes
+     - ``constraints/`` and the package
+   * - Pin order
+     - the Pin order document and ``handoff/pins/pins.csv``
+   * - Scan chains
+     - ``handoff/scan/``
+   * - Sign-off results
+     - ``handoff/signoff/``, and each level's full report in the package
+   * - Integration notes
+     - the belitung-eq integration notes
+
+``handoff/manifest.csv`` is the release run's manifest: every file of the
+package with its size and SHA-256, at commit c22ec2d with a clean tree. The
+release package was compared file by file with that of run 009, and run 010's
+record explains each difference (GDS dates, run times and folders, and six
+stale check files in run 009's package).
+
+Targets and results
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release run (run 010)
+   * - Throughput at the FEC output
+     - at least 23,000 triples per 1,000 cycles
+     - 23,272
+   * - Setup at SS, hold at FF, both modes
+     - met at 1.0 GHz
+     - tile +34.8 / +7.6 ps, top +123.9 / +7.1 ps
+   * - Flat timing across the hierarchy, SS and FF, both modes
+     - met in every class
+     - setup +27.5 ps, hold +7.3 ps at FF and +20.8 ps at SS (worst of all
+       classes)
+   * - Clock skew over the block
+     - at most 100 ps
+     - 26.5 ps at SS, 31.5 ps at FF
+   * - SLVT share
+     - at most 32% per partition
+     - tile 3.4%, top 3.7%
+   * - Static IR drop
+     - tile 1.0%, top 2.0%
+     - tile 0.29%, top 1.89% (VDD) and 1.34% (VSS)
+   * - Die
+     - at most 84,100 um\ :sup:`2`
+     - 228.312 x 368.280 um, 84,083 um\ :sup:`2`
+   * - Cells
+     - about 23,400 a tile and 34,400 for the top, placed
+     - 23,429 and 34,428
+   * - Crossings between tiles
+     - every one pin to pin at zero offset
+     - 2,382 of 2,382, one straight wire each
+   * - Coverage, mutants
+     - 90% of lines and branches; sign-off's bars
+     - 100% at both levels; tile 29 of 30 and 14 of 20, top 26 of 30 and
+       20 of 20
+   * - DRC, LVS, router violations
+     - clean
+     - clean at both levels, 0 violations
+   * - Power at TT on the workload
+     - SRAMs at 3 mW each
+     - 309.0 mW (estimate, see below)
+
+Open items, misses and estimates
+================================
+
+* Global routing of the top ends with 4 tracks of overflow against the
+  adjusted capacity, one track on each of four gcell edges, all with free real
+  tracks. Detailed routing is clean. Zero overflow was the closure's target and
+  is not met (run 009).
+* Mutants that survive the bench, none of which can be seen at a defined
+  output (the README lists each with its reason): tile 1 of 30 in all and 6 of
+  20 in control, top 4 of 30 in all. The tile's control mutants are caught at
+  exactly the bar.
+* Design review case R9, the zero units sent when an overflow drops the block
+  after a partly sent FEC word, is covered by the model's test only. No bench
+  input reaches it in the RTL.
+* The SRAMs have typical-only views. Timing through them carries a 10% derate,
+  and their power and IR drop rest on the specification's 3 mW each, to which
+  sign-off adds the models' own 132.8 mW. Every figure through them is an
+  estimate.
+* Hold at FF is +7.1 ps at the top, +7.6 ps in the tile and +7.3 ps flat, with
+  the 10 ps hold uncertainty inside.
+* The kit has no antenna rules, so no antenna check was made at either level.
