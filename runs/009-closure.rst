@@ -1,5 +1,5 @@
 009: the top's global route, the cells it gained, and closure checks
-===================================================================
+====================================================================
 
 Commit 192919b, with the layout settings of commit 0f85f15. The tile's RTL, constraints and layout are those of run 006;
 its whole layout was rebuilt by this run and came out byte for byte the same
