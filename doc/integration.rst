@@ -258,7 +258,8 @@ Known weaknesses and open items
 
 * Global routing of the top ends with 4 tracks of overflow against the
   adjusted capacity, one track on each of four gcell edges, all with free real
-  tracks (run 009). Detailed routing has no violation.
+  tracks (run 009). Detailed routing has no violation. The crossing demand
+  over the inner SRAM pairs exceeds the capacity of M6 there (run 011).
 * Hold at FF is +7.1 ps at the top, +7.6 ps in the tile and +7.3 ps in the
   flat check, with the 10 ps hold uncertainty inside (run 009). At SS it is
   +22.2, +20.0 and +20.8 ps.

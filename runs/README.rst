@@ -144,3 +144,12 @@ command wrote with ``--record``.
      - 23,429 / 34,428
      - 62.6% / 74.4%
      - 3.4% / 3.7%
+   * - 011
+     - top, congestion study on scratch copies to global route (two variants to GDS); release layout unchanged
+     - variants +111.6 and +77.3 / 0 (flow's extraction)
+     - variants +6.9 and +7.1
+     - release 6 and 4; closest variants 1 and 1, 2 and 1
+     - 0 in both variants
+     -
+     -
+     -
