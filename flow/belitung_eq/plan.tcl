@@ -69,14 +69,21 @@ namespace eval ::plan {
   # row of tiles had its M4 pins half a track off, and the router found no access to them.
   variable channel_max 10.0
   variable tile_step [expr {8 * $row_h}]
-  variable tile_pitch [floor_to [expr {$tile_h + $channel_max}] $tile_step]
+
+  # The channels between tile rows hold only ties, the tiles' clock and scan enable buffers and
+  # straight crossings, so the rows stand at the least pitch that leaves them 4.5 um. The height
+  # that this frees goes to the gap between the SRAM rows.
+  variable row_channel_max 4.6
+  variable tile_pitch [floor_to [expr {$tile_h + $row_channel_max}] $tile_step]
   variable channel_y [expr {$tile_pitch - $tile_h}]
 
   # Strip bands, south to north: I/O and bank write registers, two SRAM rows, lane registers.
   # Each band holds its registers at about 40% density; the pin channels and the channel above
-  # the strip take the rest of the strip's logic.
+  # the strip take the rest of the strip's logic. Over an SRAM only M6 runs east-west, and the
+  # nets that cross the inner pairs asked up to 1.6 times its capacity there, so the gap between
+  # the SRAM rows is a band of its own, with every layer, for that traffic and its logic.
   variable pin_band 8.10
-  variable ram_gap 2.16
+  variable ram_gap 24.72
   variable lane_band 8.10
 
   # Core origin: whole sites from the die edge, with the west tiles' lane pins on M5 tracks
