@@ -96,6 +96,10 @@ source $::env(CLOCK_TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
+
+# Delay cells pad hold. The platform bars them with its other weak cells, and hold repair then
+# strung four or five buffers on each ADC input, in the pin band under the feeder's regrouping.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 repair_timing_helper
 detailed_placement
 check_placement

@@ -27,6 +27,8 @@ global_route -start_incremental
 if {$limits > 0} {
   repair_design
 }
+# Delay cells for hold, as in the earlier repairs
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 repair_timing -setup -setup_margin 0 -few_cells
 repair_timing -hold -hold_margin 0
 detailed_placement

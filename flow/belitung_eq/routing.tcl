@@ -19,3 +19,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($edge) / $dbu}}] \
     -layer M7 -adjustment 1.0
 }
+
+# Delay cells for the repairs after global routing, as after the tree
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
