@@ -160,9 +160,10 @@ PICTURE_TILE_LEF := build/eq_tile/views/eq_tile.lef
 TOP_DEF := $(dir $(TOP_FINAL))6_final.def
 TILE_DEF := $(dir $(TILE_FINAL))6_final.def
 TOP_GUIDES := $(dir $(TOP_FINAL))route.guide
-# Report of the last global route of the stage, after the repairs. The capacity model follows the
-# top's routing settings: the share of each layer held back, and M7 closed over the tiles.
-TOP_CONGESTION := $(TOP_REPORTS)/congestion_post_recover_power.rpt
+# Report of the last global route of the stage, the full route after the repairs. The capacity
+# model follows the top's routing settings: the share of each layer held back, and M7 closed over
+# the tiles.
+TOP_CONGESTION := $(TOP_REPORTS)/congestion_final.rpt
 TOP_CAPACITY := --layers M2-M7 --closed eq_tile:M7 \
   $(shell sed -n 's/^set_global_routing_layer_adjustment \(M[0-9]\) \([0-9.]*\)$$/--adjustment \1:\2/p' flow/belitung_eq/routing.tcl)
 DRAW_LAYOUT := QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(PICTURES) openroad -threads 4 -exit flow/pictures/open_layout.tcl

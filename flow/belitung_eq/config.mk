@@ -91,6 +91,7 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(BELITUNG_FLOW)/routing.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BELITUNG_FLOW)/routing_final.tcl
 
 # No buffers against crosstalk. No limit asks for them, and over the SRAM array and into the tiles
 # they added 9,000 buffers to the nets that cross it.
