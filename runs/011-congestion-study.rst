@@ -252,3 +252,8 @@ drop (1.9999% against 2%), so it was not taken into the released layout.
 
 Not run: sign-off of any variant apart from the static drop of the two laid
 out to GDS (above), and the flat timing, skew and scan checks of the variants.
+
+Run 012 took the tile-row channels further, to 4.59 um, which gives the gap
+between the SRAM rows 24.72 um with the release grid and bands. Its first
+global route ends with no overflow, and a full route after the repairs clears
+what the incremental updates leave.

@@ -153,3 +153,12 @@ command wrote with ``--record``.
      -
      -
      -
+   * - 012
+     - both levels, top laid out again (row channels 4.59 um, SRAM gap 24.72 um, delay cells, final full global route): SIGNOFF PASS
+     - tile +34.8 / 0, top +92.3 / 0
+     - tile +7.6, top +7.4
+     - 0 tracks at the first route and at the last
+     - 0
+     - 23,429 / 30,975
+     - 62.6% / 74.1%
+     - 3.4% / 2.5%

@@ -1,18 +1,18 @@
 name,figure,value
 belitung_eq,bench_triples_per_kcycle,23272
-belitung_eq,cell_area_um2,4760.56
+belitung_eq,cell_area_um2,4541.1
 belitung_eq,core_area_um2,82640.6
 belitung_eq,die_area_um2,84082.7
 belitung_eq,excepted_endpoints,2160
 belitung_eq,exceptions,18
-belitung_eq,hold_slack_ns,0.007076
+belitung_eq,hold_slack_ns,0.00736
 belitung_eq,max_delays_ns,1
 belitung_eq,period_ns,1
-belitung_eq,power_mw,309.027
-belitung_eq,setup_slack_ns,0.123907
+belitung_eq,power_mw,307.214
+belitung_eq,setup_slack_ns,0.092285
 belitung_eq,synth_cells,22643
 belitung_eq,timed_endpoints,31526
-belitung_eq,wire_length_um,620422
+belitung_eq,wire_length_um,531364
 eq_tile,bench_triples_per_kcycle,23272
 eq_tile,cell_area_um2,3678.58
 eq_tile,core_area_um2,5915.4
