@@ -6,8 +6,10 @@ Before any design work the plan was read against the requirements alone.
 Concrete cases were worked through it step by step and its budgets were
 recomputed. Every case below failed against the plan as it stood, and the plan
 was changed for each. Cases R1 to R11 come from the first pass and S1 to S3
-from a second pass over the changed plan. The last column names the runs that
-now cover each case, or says what stays uncovered.
+from a second pass over the changed plan. F1 comes from a pass over the
+floorplan once the top had been routed, when its global route could not be
+brought to zero overflow. The last column names the runs that now cover each
+case, or says what stays uncovered.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +155,19 @@ now cover each case, or says what stays uncovered.
        starts rebuilds and resends set 0.
      - Bench runs ``reset_defaults`` and ``core_reset`` (a commit during the
        reset applies from block 0).
+   * - F1
+     - moderate
+     - The strip stacks its two SRAM rows 2.16 um apart, and over an SRAM only
+       M6 runs east-west. The nets that cross the inner feeder pairs, routed
+       with no capacity limit, ask 504 and 617 tracks of M6 where the rows
+       give about 390, so the top's global route ends with overflow whatever
+       the settings.
+     - The channels between tile rows, which hold only ties, clock and scan
+       enable buffers and straight crossings, shrink from 8.91 to 4.59 um, and
+       the 21.6 um freed becomes a 24.72 um band between the SRAM rows with
+       every routing layer. The die stays 228.312 x 368.280 um.
+     - Run 011 (the demand and twenty variants), run 012 (global route 0 and 0,
+       floorplan checks, static drop and every sign-off check).
 
 These parts were worked through and held: the throughput of 23.27 triples per
 cycle, at most 11 feeder writes per cycle on distinct banks, the feeder read

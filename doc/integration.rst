@@ -5,7 +5,7 @@ belitung-eq integration notes
 belitung-eq is handed over as a hard block for one wavelength. The chip
 carries 800G on six wavelengths, so it places six instances, each between its
 own timing recovery and FEC decoder. Both neighbors sit on the block's south
-edge. The figures below come from the final layout (run 009) and its sign-off,
+edge. The figures below come from the final layout (run 012) and its sign-off,
 and each names its run.
 
 Views and hand-off package
@@ -92,15 +92,15 @@ delay (next section), or take the difference out of their own budgets.
    * - Ports
      - Clock
      - Budget outside the block
-     - Slack inside at SS (run 009)
+     - Slack inside at SS (run 012)
    * - ``adc_data``, ``adc_valid``
      - ``clk``
      - input delay 400 ps, so 600 ps less setup inside
-     - met (port to strip +197.0 ps in the flat check)
+     - met (port to strip +227.3 ps in the flat check)
    * - ``fec_data``, ``fec_valid``
      - ``clk``
      - output delay 450 ps
-     - met (strip to port +147.6 ps in the flat check)
+     - met (strip to port +114.9 ps in the flat check)
    * - ``cfg_*``
      - ``cfg_clk``
      - 4.5 ns each way
@@ -154,19 +154,19 @@ from the pin, is:
      - Insertion delay (ps)
      - Range over the top's registers (ps)
    * - SS
-     - 358.7
-     - 343.8 to 379.2
+     - 351.3
+     - 338.5 to 372.7
    * - TT
-     - 260.6
-     - 248.3 to 274.5
+     - 256.1
+     - 246.1 to 272.4
    * - FF
-     - 204.9
-     - 192.6 to 215.9
+     - 202.2
+     - 192.7 to 216.0
 
-These come from the top's timing model sessions (run 009). The tiles'
+These come from the top's timing model sessions (run 012). The tiles'
 registers lie within the block's skew of the same mean. Over all 41,629
-registers of the block, tiles included, the flat check finds 26.5 ps of skew at
-SS and 31.5 ps at FF (run 009), against the 100 ps that the block may use. The
+registers of the block, tiles included, the flat check finds 33.8 ps of skew at
+SS and 23.2 ps at FF (run 012), against the 100 ps that the block may use. The
 block has one clock pin per clock, so the chip's tree has no skew to keep
 inside the block. It must drive ``clk`` with a slew within the table of the
 timing model, and align its neighbors' clocks as the port budgets above
@@ -205,7 +205,7 @@ through a column 4,588 or 4,592 flops, chain 8 4,903 and chain 9 537 (42,160
 in all). ``handoff/scan/chains.csv`` gives
 each chain's ports, clock, length and inversion, and the other files there the
 flops in shift order. The scan shift simulation passes through every chain of
-both levels (run 009).
+both levels (run 012).
 
 ``scan_en`` is held high for the whole shift and low in the functional mode,
 and the shift mode's timing is signed off with it held high, so it must settle
@@ -217,10 +217,10 @@ Power
 
 The block has one supply, VDD and VSS, with no power switches. The static IR
 drop limit of 3% is shared as 2.0% for the top and 1.0% for the tile. Sign-off
-finds 1.89% on VDD at the top and 0.29% in the tile (run 009). The drop in the chip's
+finds 1.84% on VDD at the top and 0.29% in the tile (run 012). The drop in the chip's
 own network up to the bumps is outside this budget.
 
-Power at TT on the workload bench is given below (run 009). The activity comes
+Power at TT on the workload bench is given below (run 012). The activity comes
 from the bench run ``workload``, a sustained full-rate input with adaptation
 on (6,960 ns), which sign-off records and applies to the routed top. The tiles
 are counted inside the total, each at the figure of its own sign-off, since
@@ -242,11 +242,10 @@ their timing models carry no power.
      - 132.8
      - the models' own power, counted on top of the estimate
    * - The top's own cells
-     - 21.1
-     - registers 7.5, logic 5.7, clock tree and gates 3.4, repair, hold and
-       port buffers 4.5
+     - 19.3
+     - registers 7.4, logic and buffers 8.4, clock tree and gates 3.4
    * - Total
-     - 309.0
+     - 307.2
      - sign-off's figure
 
 The SRAM figures are estimates. Sign-off counts each SRAM twice: once by its
@@ -256,11 +255,7 @@ for, so the total is high by the models' share.
 Known weaknesses and open items
 ===============================
 
-* Global routing of the top ends with 4 tracks of overflow against the
-  adjusted capacity, one track on each of four gcell edges, all with free real
-  tracks (run 009). Detailed routing has no violation. The crossing demand
-  over the inner SRAM pairs exceeds the capacity of M6 there (run 011).
-* Hold at FF is +7.1 ps at the top, +7.6 ps in the tile and +7.3 ps in the
-  flat check, with the 10 ps hold uncertainty inside (run 009). At SS it is
-  +22.2, +20.0 and +20.8 ps.
+* Hold at FF is +7.4 ps at the top, +7.6 ps in the tile and +7.6 ps in the
+  flat check, with the 10 ps hold uncertainty inside (run 012). At SS it is
+  +25.3, +20.0 and +20.8 ps.
 * Timing, power and IR drop through the SRAMs rest on typical-only views.

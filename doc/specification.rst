@@ -35,7 +35,7 @@ Levels and names
    * - Top
      - ``belitung_eq``
      - 1
-     - about 22,600 of its own at synthesis, 34,400 placed and routed, plus 24
+     - about 22,600 of its own at synthesis, 31,000 placed and routed, plus 24
        SRAMs
 
 Tile k sits in column k div 4 (west column 0) and row r = k mod 4, counted from
@@ -44,12 +44,12 @@ accepted 2 to 4. It moves the size of the design more than any other parameter.
 
 The plan estimated about 28,000 cells a tile and 15,000 for the top's own
 logic, or about 239,000 placed cells with eight tiles. The cell counts above
-are those of the final layout (run 009), so the whole block is
-8 x 23,429 + 34,428 = 221,860 placed cells, not counting tap, filler and decap
+are those of the final layout (run 012), so the whole block is
+8 x 23,429 + 30,975 = 218,407 placed cells, not counting tap, filler and decap
 cells. The tile comes out smaller than planned because the DFE and the FFE map
 to fewer, larger cells. The top's own logic comes out larger because the
 feeder's regrouping and the lane interface hold wide multiplexers, and the top
-adds about 4,600 hold buffers and 2,200 timing buffers in layout. No function
+adds about 3,300 hold buffers and 1,500 slew and wire buffers in layout. No function
 was added or taken out to meet the estimate.
 
 
@@ -632,13 +632,13 @@ values below follow from these rules.
        tiles' pins on the same M5 tracks as the west tiles' pins
      - 9.72 um
    * - Tile pitch in y
-     - tile height plus 10 um, rounded down to whole multiples of 2.16 um
+     - tile height plus 4.6 um, rounded down to whole multiples of 2.16 um
        (eight rows, which is also a whole number of M4 tracks), so that the
        tiles' M4 clock and scan enable pins lie on the top's M4 tracks
-     - 66.96 um (channels of 8.91 um)
+     - 62.64 um (channels of 4.59 um)
    * - Strip
      - the bands below, rounded up to whole rows
-     - 89.37 um
+     - 110.97 um
    * - Die
      - margins, strip, four tile rows with their channels, and two columns
      - 228.312 x 368.280 um (84,083 um\ :sup:`2`)
@@ -647,7 +647,10 @@ The height is about 1.61 times the width. Every channel, including the one
 above the strip and the north channel above row 3, is at most 10 um. The north
 channel holds the turnarounds of the column scan chains and the ties of row 3's
 ``dec_n_in``. The channel below each tile of rows 1 to 3 holds the ties of its
-unused ``feed_s_in`` lane 3. The top routes no signal over a tile.
+unused ``feed_s_in`` lane 3. The top routes no signal over a tile. The
+channels between tile rows hold nothing else but the tiles' clock and scan
+enable buffers and the straight crossings, so they are kept narrow, and the
+height saved goes to the strip.
 
 Strip
 -----
@@ -667,8 +670,9 @@ The strip holds, from south to north:
      - 33.6 um
      - feeder banks 0 to 7, decision banks 0 to 3
    * - Gap
-     - 2.16 um
-     -
+     - 24.72 um
+     - adaptation engine, register file and a third of the strip's logic
+       (run 012), and the nets that cross the array
    * - Macro row B
      - 33.6 um
      - feeder banks 8 to 15, decision banks 4 to 7
@@ -683,7 +687,9 @@ Both have their pins on M4 along one side edge and block M1 to M4. The core
 width is cut into six equal columns, four for feeder pairs and two for
 decision pairs. In each column a mirrored pair faces a shared pin channel, which
 takes the width that the two macros leave (20.864 um). The lanes pass over
-the macros on M5 to M7.
+the macros on M5 to M7. Over a macro only M6 runs east-west, and the nets
+that cross the inner pairs ask up to 1.6 times its capacity there, so the gap
+between the macro rows is a routing band with every layer.
 
 Pins
 ----
