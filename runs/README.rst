@@ -162,3 +162,12 @@ command wrote with ``--record``.
      - 23,429 / 30,975
      - 62.6% / 74.1%
      - 3.4% / 2.5%
+   * - 013
+     - release 1.1 from a clean clone, layout equal to run 012: SIGNOFF PASS with the release bars and the lock
+     - tile +34.8 / 0, top +92.3 / 0
+     - tile +7.6, top +7.4
+     - 0 tracks at the first route and at the last
+     - 0
+     - 23,429 / 30,975
+     - 62.6% / 74.1%
+     - 3.4% / 2.5%
