@@ -1,6 +1,89 @@
-==========================
-belitung-eq release 1.0
-==========================
+=====================
+belitung-eq releases
+=====================
+
+Release 1.1
+===========
+
+Release 1.1 is commit 4cfce76 on main. It has the RTL, constraints and tile
+layout of release 1.0 and a new top layout (run 012): the channels between
+tile rows are 4.59 um in place of 8.91, and the height saved makes a 24.72 um
+routing band between the two SRAM rows, since over an SRAM only M6 runs
+east-west and the nets that cross the inner pairs asked up to 1.6 times its
+capacity there (run 011). Hold repair may also use the kit's delay cells, and
+the global-route stage ends with a full route of the repaired netlist. The die
+is unchanged, and the top's global route now ends with no overflow.
+
+The release run (run 013) built it from a clean clone with an empty build
+folder: ``make signoff SIGNOFF_FLAGS=--release`` rebuilt both levels from the
+RTL to GDS, signed off each with its release bars, and ran the project's own
+checks, and ``make handoff RUN=013`` assembled the hand-off package. Both
+levels gave SIGNOFF PASS with nothing open, the lock check included, and every
+own check passed::
+
+    SIGNOFF PASS eq_tile: 28 passed; not applicable: frozen, macros, antenna, levels, goals, faults
+    SIGNOFF PASS belitung_eq: 31 passed; not applicable: frozen, antenna, faults
+
+The rebuilt layouts are byte for byte those of run 012. ``handoff/manifest.csv``
+is the release run's manifest, at commit 4cfce76 with a clean tree, and run
+013's record explains each difference from run 012's package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Run 012
+   * - Throughput at the FEC output
+     - at least 23,000 triples per 1,000 cycles
+     - 23,272
+   * - Setup at SS, hold at FF, both modes
+     - met at 1.0 GHz
+     - tile +34.8 / +7.6 ps, top +92.3 / +7.4 ps
+   * - Flat timing across the hierarchy, SS and FF, both modes
+     - met in every class
+     - setup +27.5 ps, hold +7.6 ps at FF and +20.8 ps at SS (worst of all
+       classes)
+   * - Clock skew over the block
+     - at most 100 ps
+     - 33.8 ps at SS, 23.2 ps at FF
+   * - SLVT share
+     - at most 32% per partition
+     - tile 3.4%, top 2.5%
+   * - Static IR drop
+     - tile 1.0%, top 2.0%
+     - tile 0.29%, top 1.84% (VDD) and 1.45% (VSS)
+   * - Die
+     - at most 84,100 um\ :sup:`2`
+     - 228.312 x 368.280 um, 84,083 um\ :sup:`2`
+   * - Cells
+     - about 23,400 a tile and 31,000 for the top, placed
+     - 23,429 and 30,975
+   * - Global route of the top
+     - no overflow against the adjusted capacity
+     - 0 tracks at the first route and at the last
+   * - Crossings between tiles
+     - every one pin to pin at zero offset
+     - 2,382 of 2,382, one straight wire each
+   * - Coverage, mutants
+     - 90% of lines and branches; sign-off's bars
+     - 100% at both levels; tile 29 of 30 and 14 of 20, top 26 of 30 and
+       20 of 20
+   * - DRC, LVS, router violations
+     - clean
+     - clean at both levels, 0 violations
+   * - Power at TT on the workload
+     - SRAMs at 3 mW each
+     - 307.2 mW (estimate, as in release 1.0)
+
+The deliverables lie where release 1.0's do (below). The top's LEF and timing
+models changed: its west-edge pins now spread over the taller strip, and the
+clock insertion is 351.3, 256.1 and 202.2 ps at SS, TT and FF. The open items
+are release 1.0's below, less the global-route overflow, with hold at FF now
++7.4 ps at the top.
+
+Release 1.0
+===========
 
 Release 1.0 is commit c22ec2d on main. The release run (run 010) built
 it from a clean clone with an empty build folder: ``make signoff
@@ -16,7 +99,7 @@ The rebuilt layouts are byte for byte those of run 009, whose whole sign-off
 also passed the lock check in the work tree.
 
 What is delivered
-=================
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -43,14 +126,14 @@ What is delivered
    * - Integration notes
      - the belitung-eq integration notes
 
-``handoff/manifest.csv`` is the release run's manifest: every file of the
-package with its size and SHA-256, at commit c22ec2d with a clean tree. The
-release package was compared file by file with that of run 009, and run 010's
-record explains each difference (GDS dates, run times and folders, and six
-stale check files in run 009's package).
+Release 1.0's manifest was that of its release run (run 010): every file of
+the package with its size and SHA-256, at commit c22ec2d with a clean tree.
+The release package was compared file by file with that of run 009, and run
+010's record explains each difference (GDS dates, run times and folders, and
+six stale check files in run 009's package). handoff/ now holds release 1.1's.
 
 Targets and results
-===================
+-------------------
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +181,7 @@ Targets and results
      - 309.0 mW (estimate, see below)
 
 Open items, misses and estimates
-================================
+--------------------------------
 
 * Global routing of the top ends with 4 tracks of overflow against the
   adjusted capacity, one track on each of four gcell edges, all with free real
