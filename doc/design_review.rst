@@ -41,7 +41,7 @@ case, or says what stays uncovered.
        restart.
      - Bench run ``line_rate`` with idle slots, and every run in the
        four-state simulator. Sign-off's gate simulation of the routed
-       netlists of both levels passes (runs 006, 008 and 009).
+       netlists of both levels passes (runs 006, 008, 009, 012 and 013).
    * - R3
      - serious
      - With 23 of 24 input words valid, slot 90 is idle. An update released a
@@ -74,12 +74,13 @@ case, or says what stays uncovered.
      - serious
      - 85 + 10 + 4 x 55 + 3 x 10 = 345 um fills the die height, so the column
        scan chains cannot turn round and row 3's decision inputs float.
-     - A channel of just under 10 um above each column holds the turnarounds
-       and ties.
+     - A north channel above each column holds the turnarounds and ties. It
+       was just under 10 um at first and is 4.59 um since the floorplan of
+       case F1.
      - The top's floorplan check (north channel, ties, zero-offset nets), the
-       routed top's crossing check (every crossing one straight wire, run
-       009), and the scan shift simulation through all ten top chains, which
-       turn round in the north channel (runs 006, 008 and 009).
+       routed top's crossing check (every crossing one straight wire, runs
+       009 and 012), and the scan shift simulation through all ten top chains,
+       which turn round in the north channel (runs 006, 008, 009 and 012).
    * - R7
      - minor
      - With scan flops at SS, about 820 ps of a 1 ns cycle is left for logic,
