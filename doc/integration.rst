@@ -193,6 +193,113 @@ one-cycle ``cfg_ack`` pulse, so an access takes at least three cycles. The
 Specification (Clocks, resets and test) and the Interface document give every
 case.
 
+Timing exceptions
+=================
+
+The block's constraints hold nine exceptions in each mode, 18 in all, and each
+has its reason written beside it in the SDC. One holds ``scan_en`` for the
+mode. The other eight each name a reset port or a crossing between the two
+clocks, and each reaches only the synchronizers and holding registers of that
+reset or crossing, all in ``u_control``. No endpoint in a tile, the feeder,
+the collector or the SRAM wrappers is under an exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - From
+     - To
+     - Kind
+     - Reason
+     - Endpoints
+   * - ``func``, ``shift``
+     - ``rst_n``
+     -
+     - max delay 1,000 ps
+     - asserts asynchronously, released through the core reset synchronizer
+     - 2 in each mode, the two synchronizer stages
+   * - ``func``, ``shift``
+     - ``rst_n``
+     -
+     - false path, hold
+     - no hold timing to ``clk``
+     - the same 2
+   * - ``func``, ``shift``
+     - ``cfg_rst_n``
+     -
+     - max delay 1,000 ps
+     - the same, at the register-port reset synchronizer
+     - 2 in each mode, the two synchronizer stages
+   * - ``func``, ``shift``
+     - ``cfg_rst_n``
+     -
+     - false path, hold
+     - no hold timing to ``cfg_clk``
+     - the same 2
+   * - ``func``, ``shift``
+     - ``cfg_clk``
+     - ``clk``
+     - max delay 1,000 ps
+     - fields and requests held by the commit and snapshot handshakes
+     - 502 in each mode: 500 shadow register bits and the first stage of
+       the request synchronizer (2 bits)
+   * - ``func``, ``shift``
+     - ``cfg_clk``
+     - ``clk``
+     - false path, hold
+     - unrelated clocks
+     - the same 502
+   * - ``func``, ``shift``
+     - ``clk``
+     - ``cfg_clk``
+     - max delay 1,000 ps
+     - acknowledges and snapshots held until the register side has synchronized
+       the acknowledge
+     - 34 in each mode: 32 bits of the read data register and the first
+       stage of the acknowledge synchronizer (2 bits)
+   * - ``func``, ``shift``
+     - ``clk``
+     - ``cfg_clk``
+     - false path, hold
+     - unrelated clocks
+     - the same 34
+   * - ``func``
+     - ``scan_en``
+     -
+     - case analysis, 0
+     - scan enable held low in the functional mode
+     - none, it selects no path
+   * - ``shift``
+     - ``scan_en``
+     -
+     - case analysis, 1
+     - scan enable held high while shifting
+     - none, it selects no path
+
+Every max delay ignores clock latency. Sign-off counts these 18 exceptions and
+2,160 excepted endpoints out of the 31,526 that it times, both summed over the
+two modes. An endpoint is counted once for each exception that covers it. In
+each mode every covered endpoint is under exactly two exceptions, its setup
+bound and its hold cut, and both modes cover the same 540 endpoints, so the
+figure is 540 x 2 x 2 = 2,160. The hold cuts on the resets change no check
+today, because the reset ports carry no input delay and their paths to the
+synchronizers are untimed for hold either way. They keep the hold side out if
+an input delay is ever set on them.
+
+The counts were measured by scripts/exception_endpoints.tcl, run with
+``sta -threads 4 -exit scripts/exception_endpoints.tcl`` on the release 1.1
+layout (run 013). It reads the routed top's netlist, the tile's SS timing
+model, the kit's SS cell libraries, the SRAM views and each mode's SDC, and
+counts the distinct endpoints of the paths that each exception selects, at one
+path per endpoint. No query came near its limit of a million paths, the largest
+being the 15,795 setup endpoints of a mode. Note that the kit's clock gates
+pass ``CLK`` to ``GCLK`` under a condition on ``ENA`` and ``SE``, and with
+``scan_en`` held high the timer takes that arc as disabled. A timer that reads
+the kit's libraries as they are therefore clocks no register behind a clock
+gate in the shift mode. It finds 12,616 setup endpoints in place of 15,795, and
+only 2 on each crossing in place of 502 and 34. Sign-off and the script read
+the clock gates without that condition.
+
 Scan
 ====
 

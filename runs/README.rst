@@ -4,7 +4,15 @@ Runs
 Each run that decided something has a record here. Timing is at SS for setup
 and FF for hold, in the ``func`` mode, one corner a session. Cells exclude
 fill, decap and tap cells. runs/signoff.csv holds the figures that the sign-off
-command wrote with ``--record``.
+command wrote with ``--record``, and its history holds those of runs 006, 009
+and 012.
+
+Area is the die area, the outline that the floorplan sets. It is taken from the
+outline in the run's record or from the ``die_area_um2`` figure that the run's
+sign-off recorded, and a row with two levels gives the tile and then the top.
+Runs 010 and 013 rebuilt the layouts of runs 009 and 012 byte for byte, so they
+carry the same areas. The cell is empty where the run's record gives no
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +26,7 @@ command wrote with ``--record``.
      - Cells
      - Utilization
      - SLVT
+     - Die area (um\ :sup:`2`)
    * - 001
      - tile, synthesis at 2, 3 and 4 taps
      - met
@@ -25,6 +34,7 @@ command wrote with ``--record``.
      -
      -
      - 16,840 / 18,369 / 20,076
+     -
      -
      -
    * - 002
@@ -36,6 +46,7 @@ command wrote with ``--record``.
      - 20,685
      - 58.7%
      - 4.6%
+     - 6,269
    * - 003
      - tile, routed and final
      - +27.5 / 0
@@ -45,6 +56,7 @@ command wrote with ``--record``.
      - 23,429
      - 63%
      - 3.4%
+     -
    * - 004
      - top, placed
      - +52.9 / 0
@@ -54,6 +66,7 @@ command wrote with ``--record``.
      - 42,339
      - 75%
      - 1.0%
+     - 84,083
    * - 004
      - top, routed and final
      - +4.3 / 0
@@ -63,10 +76,12 @@ command wrote with ``--record``.
      - 47,579
      - 76%
      - 6.1%
+     - 84,083
    * - 004
      - flat, both levels, own check
      - +4.3 / 0
      - +7.2
+     -
      -
      -
      -
@@ -81,6 +96,7 @@ command wrote with ``--record``.
      - 48,586
      - 76%
      - 7.8%
+     -
    * - 006
      - sign-off of both levels: SIGNOFF PASS
      - tile +34.8 / 0, top +55.9 / 0
@@ -90,6 +106,7 @@ command wrote with ``--record``.
      - 23,429 / 48,586
      - 62.6% / 76.0%
      - 3.4% / 7.8%
+     - 6,269 / 84,083
    * - 006
      - flat, both levels, own check
      - +27.5 / 0
@@ -99,8 +116,10 @@ command wrote with ``--record``.
      -
      -
      -
+     -
    * - 007
      - bench phase for the FFE delay line; bench, coverage, gates and mutants of both levels
+     -
      -
      -
      -
@@ -117,6 +136,7 @@ command wrote with ``--record``.
      - 23,429 / 48,586
      - 62.6% / 76.0%
      - 3.4% / 7.8%
+     - top 84,083
    * - 009
      - top laid out again for its global route; whole sign-off: SIGNOFF PASS
      - tile +34.8 / 0, top +123.9 / 0
@@ -126,10 +146,12 @@ command wrote with ``--record``.
      - 23,429 / 34,428
      - 62.6% / 74.4%
      - 3.4% / 3.7%
+     - 6,269 / 84,083
    * - 009
      - flat, both levels, setup and hold at SS and FF, own check
      - +27.5 / 0
      - +7.3 (FF), +20.8 (SS)
+     -
      -
      -
      -
@@ -144,12 +166,14 @@ command wrote with ``--record``.
      - 23,429 / 34,428
      - 62.6% / 74.4%
      - 3.4% / 3.7%
+     - 6,269 / 84,083
    * - 011
      - top, congestion study on scratch copies to global route (two variants to GDS); release layout unchanged
      - variants +111.6 and +77.3 / 0 (flow's extraction)
      - variants +6.9 and +7.1
      - release 6 and 4; closest variants 1 and 1, 2 and 1
      - 0 in both variants
+     -
      -
      -
      -
@@ -162,6 +186,7 @@ command wrote with ``--record``.
      - 23,429 / 30,975
      - 62.6% / 74.1%
      - 3.4% / 2.5%
+     - 6,269 / 84,083
    * - 013
      - release 1.1 from a clean clone, layout equal to run 012: SIGNOFF PASS with the release bars and the lock
      - tile +34.8 / 0, top +92.3 / 0
@@ -171,3 +196,4 @@ command wrote with ``--record``.
      - 23,429 / 30,975
      - 62.6% / 74.1%
      - 3.4% / 2.5%
+     - 6,269 / 84,083
