@@ -1,0 +1,110 @@
+# ECO 1 of the top: a copy of the checkout with the change's patches, its synthesis, the ECO on
+# the routed database of release 1.1, by laypnr, and the ECO's views
+#   make -f tools/eco.mk eco-tree eco-synth eco-layout eco-views
+
+export LEVEL := belitung_eq
+override FLOW_VARIANT := eco1
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+
+ECO := eco1
+ECO_HOME := $(or $(realpath $(PROJECT_ROOT)/build),$(PROJECT_ROOT)/build)/$(ECO)
+ECO_TREE := $(ECO_HOME)/tree
+ECO_PATCHES := $(sort $(wildcard $(PROJECT_ROOT)/eco/$(ECO)/*.patch))
+RELEASE_RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+ECO_SCRIPT := $(PROJECT_ROOT)/flow/$(ECO)/$(LEVEL).tcl
+
+.PHONY: eco-tree eco-synth eco-layout eco-views
+
+# Copy of the checkout with the patches applied, redone when a tracked file or a patch changes.
+# Its build folder holds its own synthesis and reaches the tile's views of this build.
+TRACKED := $(shell cd $(PROJECT_ROOT) && git ls-files)
+
+$(ECO_HOME)/tree.digest: DIGEST_INPUTS = $(sort $(addprefix $(PROJECT_ROOT)/,$(TRACKED)) $(ECO_PATCHES))
+$(ECO_HOME)/tree.digest: FORCE
+	@mkdir -p $(ECO_HOME)
+	@(echo $(TRACKED) $(notdir $(ECO_PATCHES)); cat $(DIGEST_INPUTS)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO) tree inputs changed"; fi
+
+$(ECO_TREE)/tree.stamp: $(ECO_HOME)/tree.digest
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)/build
+	cd $(PROJECT_ROOT) && cp --parents $(TRACKED) $(ECO_TREE)
+	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO_TREE) < $(patch)$(newline))
+	ln -s $(BUILD)/../eq_tile $(ECO_TREE)/build/eq_tile
+	touch $@
+
+eco-tree: $(ECO_TREE)/tree.stamp $(ECO_HOME)/design.json
+
+# The copy's design description for sign-off, which runs from this checkout: every source, bench
+# and document path is the copy's. The bench's data stay this checkout's, because the bench opens
+# them from the root and the patches do not change them.
+$(ECO_HOME)/design.json: $(ECO_TREE)/tree.stamp
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2]; \
+	  d["files"] = [p + f for f in d["files"]]; d["inc"] = [p + f for f in d["inc"]]; \
+	  d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; d["bench"]["inc"] = [p + f for f in d["bench"]["inc"]]; \
+	  d["spec"] = p + d["spec"]; d["model"] = p + d["model"]; \
+	  d["flow"] = {"config": p + d["flow"]["config"], "sdc": [p + f for f in d["flow"]["sdc"]]}; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	  $(ECO_TREE)/design.json build/$(ECO)/tree/ $@
+
+eco-synth: eco-tree
+	$(MAKE) --no-print-directory -C $(ECO_TREE) -f tools/flow.mk LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) synth
+
+# The ECO on the routed top of release 1.1, and the final step of the flow on its result
+$(BUILD)/$(ECO).digest: DIGEST_INPUTS = $(ECO_SCRIPT) $(PROJECT_ROOT)/flow/$(LEVEL)/routing.tcl $(TOOLS)/hooks/$(ECO).tcl
+$(BUILD)/$(ECO).digest: DIGEST_TEXT = $(ECO)
+
+$(RESULTS)/6_1_fill.odb: $(BUILD)/$(ECO).digest $(RELEASE_RESULTS)/6_final.odb
+	rm -rf $(RESULTS)
+	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	cp $(RELEASE_RESULTS)/6_final.odb $(RESULTS)/6_0_release.odb
+	cp $(RELEASE_RESULTS)/6_1_fill.sdc $(RESULTS)/6_0_release.sdc
+	$(ORFS) run RUN_SCRIPT=$(TOOLS)/hooks/$(ECO).tcl RUN_LOG_NAME_STEM=6_0_$(ECO) ECO1_TCL=$(ECO_SCRIPT) > /dev/null \
+	  || { tail -20 $(LOGS)/6_0_$(ECO).log; exit 1; }
+	grep -E '^eco:' $(LOGS)/6_0_$(ECO).log
+
+$(RESULTS)/final.stamp: $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_report > /dev/null || { tail -20 $(LOGS)/6_report.log; exit 1; }
+	$(ORFS) do-gds > /dev/null || { tail -20 $(LOGS)/6_1_merge.log; exit 1; }
+	touch $@
+
+eco-layout: $(RESULTS)/final.stamp
+
+# The ECO's views: abstract and a timing model at each corner, each in a session of its own
+ECO_VIEWS := $(ECO_HOME)/views
+
+$(ECO_VIEWS)/views.stamp: $(RESULTS)/final.stamp $(VIEWS_SDC_FILE) $(TOOLS)/hooks/write_views.tcl
+	rm -rf $(ECO_VIEWS)
+	mkdir -p $(ECO_VIEWS)
+	sed '/set_driving_cell/d' $(VIEWS_SDC_FILE) > $(ECO_VIEWS)/$(DESIGN_NAME).views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call write_eco_views,$(subst :, ,$(corner)))$(newline))
+	cp $(RESULTS)/6_final.gds $(ECO_VIEWS)/$(DESIGN_NAME).gds
+	cp $(RESULTS)/6_final.v $(ECO_VIEWS)/$(DESIGN_NAME).v
+	cp $(RESULTS)/6_final.spef $(ECO_VIEWS)/$(DESIGN_NAME).spef
+	touch $@
+
+define write_eco_views
+@RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) RCX_RULES=$(call orfs_value,RCX_RULES) \
+	  CORNER_LIB_FILES="$(call orfs_value,$(shell echo $(word 1,$(1)) | tr a-z A-Z)_LIB_FILES)" \
+	  VIEWS_SDC=$(ECO_VIEWS)/$(DESIGN_NAME).views.sdc VIEW_LIB=$(ECO_VIEWS)/$(DESIGN_NAME)_$(word 2,$(1)).lib \
+	  VIEW_LEF=$(if $(filter slow,$(word 1,$(1))),$(ECO_VIEWS)/$(DESIGN_NAME).lef) \
+	  $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(TOOLS)/hooks/write_views.tcl \
+	  > $(LOGS)/7_views_$(word 2,$(1)).log 2>&1 || { tail -20 $(LOGS)/7_views_$(word 2,$(1)).log; exit 1; }
+	@grep '^views:' $(LOGS)/7_views_$(word 2,$(1)).log
+endef
+
+eco-views: $(ECO_VIEWS)/views.stamp
+
+# Floorplan, crossing and scan targets, and the routed top check, on the ECO's final DEF
+PLATFORM_DIR := $(call orfs_value,PLATFORM_DIR)
+STAGE_LEFS := $(sort $(TECH_LEF) $(SC_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(ADDITIONAL_LEFS))
+
+check-top-floorplan-eco: $(RESULTS)/final.stamp
+	python3 $(PROJECT_ROOT)/scripts/check_top_floorplan.py --def $(RESULTS)/6_final.def --config $(LEVEL_CONFIG) \
+	  $(foreach lef,$(STAGE_LEFS),--lef $(lef))
+
+check-top-routed-eco: $(RESULTS)/final.stamp
+	python3 $(PROJECT_ROOT)/scripts/check_routed_top.py --def $(RESULTS)/6_final.def $(foreach lef,$(STAGE_LEFS),--lef $(lef)) \
+	  --report $(REPORTS)/check_top_routed.rpt
+
+.PHONY: check-top-floorplan-eco check-top-routed-eco
