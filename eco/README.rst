@@ -1,0 +1,69 @@
+ECOs
+====
+
+Release 1.1 is frozen. Its RTL, bench and scripts stay as they are, so that make
+rebuilds its routed database byte for byte, and each later change comes as an
+ECO: patches in eco/NAME/ against the frozen tree, which make applies to a copy
+of the checkout in build/NAME/tree (never to the checkout), a script on the
+routed database of release 1.1, and a sign-off configuration of its own.
+
+ECO 1: a commit after an overflow never stalls the register port
+------------------------------------------------------------------
+
+Request
+~~~~~~~
+
+In release 1.1, a commit copied after an overflow waits for a block start. Once
+every stored block has started, none is left, so commit_busy stays high and a
+further COMMIT write is never acknowledged until a core reset. Every later
+register access waits behind it, and a chip bus that times out a silent slave
+reports the block as hung. A register port must not wait on the data path
+without bound.
+
+Behaviour
+~~~~~~~~~
+
+After an overflow, once no stored block is left to start, a commit whose
+shadow is waiting is dropped. commit_busy falls, COMMIT_BLOCK keeps its value,
+and the new sticky flag STATUS[2] commit_dropped is set. It stays set until the
+next core reset, which clears it. From then on a COMMIT write is copied and
+dropped in the same way, so it is acknowledged within the usual handshake time
+and sets nothing else. Everything else is unchanged: the other registers and
+their reset values, the data path, the ports and their timing, the scan chains'
+ports, and the behaviour before any overflow. A commit that can still be taken
+is taken as before. The specification (Overflow; Commit rules, rule 6; Resets)
+and the interface document (Register map; Where requests meet) of the copy give
+every case, and the copy's design review lists the cases that the review of the
+change worked through.
+
+Files
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - eco1/1-rtl.patch
+     - rtl/top: the scheduler's overflow_drained, the drop and the sticky flag in
+       the core shadow, the flag's snapshot in the control and STATUS[2] in the
+       register file, with two assertions on the drained state
+   * - eco1/2-doc.patch
+     - doc: specification, interface document and design review
+   * - eco1/3-checks.patch
+     - scripts/x_check.signals: the four-state reset check also watches the drop
+       flag, the drained state and STATUS[2] on cfg_rdata
+   * - eco1/4-model.patch, eco1/5-bench.patch
+     - the reference model and the testbench: the drop, its flag and the
+       acknowledge times after an overflow
+   * - flow/belitung_eq/eco1.tcl
+     - the ECO on the routed top of release 1.1: 13 cells placed in rows of
+       fill cells, wired to the release netlist, and the touched nets routed
+       again
+   * - signoff/belitung_eq_eco1.toml
+     - the ECO's sign-off: the locked limits of the top, the same constraints,
+       [frozen] against release 1.1 and the ECO's own goals
+
+``make eco`` builds the copy, its synthesis, the ECO's layout and its views;
+``make signoff`` runs it after both levels of release 1.1, followed by the own
+checks on the ECO's top (``make eco-checks``).
