@@ -20,7 +20,7 @@ import netlist  # noqa: E402
 import scan_shift  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
-RESULTS = "results/asap7/{level}/base"
+RESULTS = "results/asap7/{level}/{variant}"
 CORNERS = ["ss", "ff", "tt"]
 MANIFEST = "manifest.csv"
 MANIFEST_COLUMNS = ["path", "bytes", "sha256"]
@@ -75,6 +75,23 @@ def write(target, text):
 
 # Views with a neutral first line
 
+# An ECO of a level stands in a flow variant of its own: its results, views, sign-off report and
+# own checks are those of the variant
+
+def results_dir(args, level):
+    return args.build / level / RESULTS.format(level=level, variant=args.variant.get(level, "base"))
+
+
+def views_dir(args, level):
+    variant = args.variant.get(level)
+    return args.build / variant / "views" if variant else args.build / level / "views"
+
+
+def report_path(args, level):
+    variant = args.variant.get(level)
+    return args.build / "signoff" / (f"{level}_{variant}" if variant else level) / "report.json"
+
+
 def view_files(level):
     return [(f"{level}.lef", None)] + [(f"{level}_{corner}.lib", corner.upper()) for corner in CORNERS]
 
@@ -102,7 +119,7 @@ def neutral_view(source, level, corner):
 def copy_views(args):
     for level in args.level:
         for name, corner in view_files(level):
-            _, text = neutral_view(args.build / level / "views" / name, level, corner)
+            _, text = neutral_view(views_dir(args, level) / name, level, corner)
             target = args.out / "views" / name
             target.parent.mkdir(parents=True, exist_ok=True)
             partial = target.with_name(target.name + ".partial")
@@ -118,7 +135,7 @@ class Reports:
         self.reports = {}
         for level in args.level:
             target = args.out / "signoff" / f"{level}.report.json"
-            copy(args.build / "signoff" / level / "report.json", target)
+            copy(report_path(args, level), target)
             try:
                 report = json.loads(target.read_text())
             except ValueError as error:
@@ -146,8 +163,8 @@ class Reports:
 
 def check_views(args, reports):
     for level in args.level:
-        views = args.build / level / "views"
-        final_def = args.build / level / RESULTS.format(level=level) / "6_final.def"
+        views = views_dir(args, level)
+        final_def = results_dir(args, level) / "6_final.def"
         stamp = views / "views.stamp"
         if not stamp.is_file():
             raise HandoffError(f"the views of {level} are not complete (no {stamp})")
@@ -162,8 +179,8 @@ def check_views(args, reports):
 
 
 def level_files(args, reports, level):
-    results = args.build / level / RESULTS.format(level=level)
-    views = args.build / level / "views"
+    results = results_dir(args, level)
+    views = views_dir(args, level)
     folder = args.out / level
     work = args.out / WORK
 
@@ -450,7 +467,7 @@ def check_against_shift(args, level, chains):
     name = args.scan_check.get(level)
     if not name:
         raise HandoffError(f"no scan shift check is named for {level}")
-    path = require(args.build / "checks" / name / "summary.json")
+    path = require(args.checks / name / "summary.json")
     try:
         shifted = {chain["input"]: chain for chain in json.loads(path.read_text())["chains"]}
     except (ValueError, KeyError, TypeError) as error:
@@ -560,7 +577,7 @@ def results(args, reports):
 
     lines = ["# Own checks of both levels, an excerpt of their summaries written by make handoff"]
     for name in args.check:
-        folder = args.build / "checks" / name
+        folder = args.checks / name
         target = args.out / "checks" / f"{name}.json"
         copy(folder / "summary.json", target)
         for extra in sorted(folder.glob("*.results")):
@@ -712,6 +729,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "handoff")
+    parser.add_argument("--variant", action="append", default=[], metavar="LEVEL=NAME",
+                        help="a level whose layout is the flow variant NAME, an ECO")
+    parser.add_argument("--checks", type=pathlib.Path, help="folder of the own checks; default BUILD/checks")
     commands = parser.add_subparsers(dest="command", required=True)
 
     views = commands.add_parser("views", help="copy each level's abstract and timing models")
@@ -738,7 +758,13 @@ def main():
     args = parser.parse_args()
     args.build = args.build if args.build.is_absolute() else ROOT / args.build
     args.out = args.out if args.out.is_absolute() else ROOT / args.out
+    args.checks = args.build / "checks" if args.checks is None else args.checks
+    args.checks = args.checks if args.checks.is_absolute() else ROOT / args.checks
     try:
+        variants = [value.partition("=") for value in args.variant]
+        if any(not level or not separator or not name for level, separator, name in variants):
+            raise HandoffError(f"--variant takes LEVEL=NAME, not {' '.join(args.variant)}")
+        args.variant = {level: name for level, _, name in variants}
         if args.command == "views":
             copy_views(args)
         elif args.command == "package":
