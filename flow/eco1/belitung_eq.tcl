@@ -272,8 +272,8 @@ puts "eco: [llength $eco_new_cells] cells added, [llength $eco_touched_nets] net
 
 # Placement
 # Each new cell takes the run of fill cells, within one row and wide enough, nearest to the mean
-# place of the cells on its nets. Nets of more than 12 pins (clock, scan enable, reset) do not
-# pull. Only the fill cells under the new cell are removed; the rest of the run is filled again.
+# of the middles of its nets, each net taken as the mean place of its other cells. Nets of more
+# than 12 pins (clock, scan enable, reset) do not pull. Only the fill cells under the new cell are removed; the rest of the run is filled again.
 set fill_masters $::env(FILL_CELLS)
 set fill_rows [dict create]
 foreach inst [$eco_block getInsts] {
@@ -293,27 +293,35 @@ set fills_removed 0
 proc eco_target {inst} {
   set sum_x 0.0
   set sum_y 0.0
-  set count 0
+  set nets 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 12} {
       continue
     }
+    set net_x 0.0
+    set net_y 0.0
+    set count 0
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if {$other_inst == $inst || ![$other_inst isPlaced]} {
         continue
       }
       set box [$other_inst getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      set net_x [expr {$net_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set net_y [expr {$net_y + ([$box yMin] + [$box yMax]) / 2.0}]
       incr count
     }
+    if {$count > 0} {
+      set sum_x [expr {$sum_x + $net_x / $count}]
+      set sum_y [expr {$sum_y + $net_y / $count}]
+      incr nets
+    }
   }
-  if {$count == 0} {
+  if {$nets == 0} {
     error "eco: nothing placed pulls [$inst getName]"
   }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  return [list [expr {$sum_x / $nets}] [expr {$sum_y / $nets}]]
 }
 
 proc eco_place {name} {
@@ -375,7 +383,8 @@ proc eco_place {name} {
     [expr {double($y) / $dbu}] [expr {$cost / $dbu}]]
 }
 
-foreach name $eco_new_cells {
+# Cells nearer the registers that they feed go first, so that each cell is pulled by its loads
+foreach name [lreverse $eco_new_cells] {
   eco_place $name
 }
 filler_placement $fill_masters
