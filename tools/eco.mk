@@ -36,14 +36,14 @@ $(ECO_TREE)/tree.stamp: $(ECO_HOME)/tree.digest
 eco-tree: $(ECO_TREE)/tree.stamp $(ECO_HOME)/design.json
 
 # The copy's design description for sign-off, which runs from this checkout: every source, bench
-# and document path is the copy's. The bench's data stay this checkout's, because the bench opens
-# them from the root and the patches do not change them.
+# and document path is the copy's. The bench's data, the flow's settings and the constraints stay
+# this checkout's, because the bench opens its data from the root and the patches change none of
+# them.
 $(ECO_HOME)/design.json: $(ECO_TREE)/tree.stamp
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2]; \
 	  d["files"] = [p + f for f in d["files"]]; d["inc"] = [p + f for f in d["inc"]]; \
 	  d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; d["bench"]["inc"] = [p + f for f in d["bench"]["inc"]]; \
 	  d["spec"] = p + d["spec"]; d["model"] = p + d["model"]; \
-	  d["flow"] = {"config": p + d["flow"]["config"], "sdc": [p + f for f in d["flow"]["sdc"]]}; \
 	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
 	  $(ECO_TREE)/design.json build/$(ECO)/tree/ $@
 
