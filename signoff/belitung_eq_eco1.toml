@@ -135,18 +135,18 @@ text = ["word[i] = zero_delay[1][i] ? '0"]
 reason = "an overflow only ever drops a block whose number is a multiple of 3, and such a block starts on an FEC word boundary, so no last word shares units with it: at a full buffer no slot is idle, one block is released in every 11 cycles, and the input gains on the releases only between blocks 3j+2 and 3j+3, whose words are 10 input cycles apart"
 
 # The ECO's own targets. No start cell moves. The synthesized difference of the changed modules
-# (the core shadow, the scheduler, the register file and the control, each synthesized alone
-# before and after the change) is 18 cells, two of them flops; the ECO may add no more. Each of
-# those cells joins at most four signal nets on average (an output and three inputs), which bounds
-# the nets that routing may touch at 72.
+# (make eco-difference: the core shadow, the scheduler, the register file and the control, each
+# synthesized alone before and after the change with the flow's libraries) is 23 cells, two of
+# them flops, and the ECO may add no more. Each of those cells joins four signal nets on average
+# (an output and three inputs), which bounds the nets that routing may touch at 92.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 18
+max = 23
 
 [[goal]]
 figure = "nets_rerouted"
-max = 72
+max = 92
