@@ -108,3 +108,26 @@ check-top-routed-eco: $(RESULTS)/final.stamp
 	  --report $(REPORTS)/check_top_routed.rpt
 
 .PHONY: check-top-floorplan-eco check-top-routed-eco
+
+# Cells of the change: each changed module synthesized alone from this checkout and from the copy,
+# with the flow's libraries and cells, and the control with its submodules as black boxes. Flat
+# synthesis of the whole top maps anew around the change and tells little.
+DIFFERENCE := $(ECO_HOME)/difference
+DIFFERENCE_MODULES := eq_core_shadow eq_slot_scheduler eq_reg_file eq_control
+CONTROL_PARTS := eq_reg_file eq_core_shadow eq_adapt_engine eq_sync eq_reset_sync eq_clock_gate
+difference_sources = $(1)/rtl/pkg/eq_pkg.sv $(sort $(wildcard $(1)/rtl/lib/*.sv)) $(sort $(wildcard $(1)/rtl/top/eq_*.sv))
+
+eco-difference: eco-tree
+	mkdir -p $(DIFFERENCE)
+	$(foreach side,before:$(PROJECT_ROOT) after:$(ECO_TREE),$(foreach module,$(DIFFERENCE_MODULES),\
+	  $(SYNTH_EXE) --top $(module) $(foreach library,$(SYNTH_LIBS),--lib $(library)) --threads $(NUM_CORES) \
+	  $(foreach cell,$(ALL_DONT_USE),--dont-use '$(cell)') --same-polarity \
+	  $(if $(filter eq_control,$(module)),$(foreach part,$(CONTROL_PARTS),--blackbox $(part))) \
+	  -o $(DIFFERENCE)/$(firstword $(subst :, ,$(side)))_$(module).v \
+	  $(call difference_sources,$(lastword $(subst :, ,$(side)))) > $(DIFFERENCE)/$(firstword $(subst :, ,$(side)))_$(module).log 2>&1 \
+	  || { tail -5 $(DIFFERENCE)/$(firstword $(subst :, ,$(side)))_$(module).log; exit 1; }$(newline)))
+	python3 $(PROJECT_ROOT)/scripts/synth_difference.py \
+	  $(foreach module,$(DIFFERENCE_MODULES),--pair $(module):$(DIFFERENCE)/before_$(module).v:$(DIFFERENCE)/after_$(module).v) \
+	  | tee $(DIFFERENCE)/difference.txt
+
+.PHONY: eco-difference
