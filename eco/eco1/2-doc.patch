@@ -1,5 +1,81 @@
+diff --git a/doc/design_review.rst b/doc/design_review.rst
+index dca28f9..515dc68 100644
+--- a/doc/design_review.rst
++++ b/doc/design_review.rst
+@@ -8,7 +8,10 @@ recomputed. Every case below failed against the plan as it stood, and the plan
+ was changed for each. Cases R1 to R11 come from the first pass and S1 to S3
+ from a second pass over the changed plan. F1 comes from a pass over the
+ floorplan once the top had been routed, when its global route could not be
+-brought to zero overflow. The last column names the runs that now cover each
++brought to zero overflow. E1 to E5 come from the review of ECO 1, which
++drops commits once an overflow has left no stored block to start, and from
++its first tests. E1 is a fault that the change does not remove, and the others
++changed its documents. The last column names the runs that now cover each
+ case, or says what stays uncovered.
+ 
+ .. list-table::
+@@ -169,6 +172,59 @@ case, or says what stays uncovered.
+        every routing layer. The die stays 228.312 x 368.280 um.
+      - Run 011 (the demand and twenty variants), run 012 (global route 0 and 0,
+        floorplan checks, static drop and every sign-off check).
++   * - E1
++     - moderate
++     - The input stops without an overflow while a shadow waits. A second
++       COMMIT write is acknowledged only when that shadow is taken, which needs
++       a block start, so the register port still waits without bound until the
++       input resumes or a core reset. This is release 1.1 behaviour that the
++       change does not cover.
++     - None in ECO 1. The interface document tells software to read STATUS
++       until commit_busy is low before it writes COMMIT again. A fix in RTL
++       changes behaviour outside the change and needs a change of its own.
++     - No bench run. Shown in a directed simulation of the review (2,000
++       ``cfg_clk`` cycles without an acknowledge).
++   * - E2
++     - minor
++     - A commit copied within one slot before the last stored block starts is
++       taken at that start or dropped, depending on when its six table words
++       find free broadcast cycles and when the matrix unit is done. The first
++       text of the change gave one outcome.
++     - The documents give the outcome as free, and STATUS shows which one
++       happened.
++     - Bench run ``overflow`` (ten overflows with a commit 10 to 1 cycles
++       before the last start, each outcome one of the two) and the model's
++       tests of the commit rules.
++   * - E3
++     - minor
++     - A core reset while the handshake of a dropped commit is still open. The
++       core copies the request again after the reset and it applies from
++       block 0, which the first text did not say.
++     - The documents count a dropped commit as copied (Resets, Where requests
++       meet).
++     - Bench run ``core_reset`` (a drop, a core reset in mid-traffic, and a
++       COMMIT in the first cycle after it, copied at edge 36 and applied from
++       block 0). The reset inside an open handshake was simulated in the
++       review only.
++   * - E4
++     - minor
++     - After a drop the engine keeps its flags for the shadow's table and
++       matrix. If the drained state could end before a core reset, a later
++       commit would be taken with a stale matrix and an unsent table.
++     - None needed, since the overflow flag is sticky and no block is written
++       after an overflow. Two assertions in the scheduler hold both facts.
++     - The assertions, in every bench run in both simulators.
++   * - E5
++     - minor
++     - The first text of the change put the drop state in the cycle in which
++       the last stored block starts. The engine sees a start one cycle later,
++       so a commit that waits for the standby bank is copied one cycle later
++       than that text said, and its ``cfg_ack`` can come one ``cfg_clk`` cycle
++       later.
++     - The documents give the cycle in which the start reaches the engine, and
++       the model follows them.
++     - Bench run ``overflow``, which found it (the acknowledge edge of that
++       commit, exact to one ``clk`` cycle), and the model's tests.
+ 
+ These parts were worked through and held: the throughput of 23.27 triples per
+ cycle, at most 11 feeder writes per cycle on distinct banks, the feeder read
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 1cc722e..d387c6a 100644
+index 1cc722e..f98072b 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -240,7 +240,14 @@ When the core copies at once, a COMMIT write is acknowledged about five
@@ -69,7 +145,7 @@ index 1cc722e..d387c6a 100644
  output and adaptation go on without a gap.
  
  The cycles in which ``adc_valid`` is first taken and a register access is first
-@@ -394,10 +406,38 @@ resource, and what happens.
+@@ -394,10 +406,40 @@ resource, and what happens.
       - That word and every later one are dropped until a core reset. The
         partly written block is dropped, the blocks already stored are finished,
         and STATUS.overflow is set.
@@ -81,15 +157,17 @@ index 1cc722e..d387c6a 100644
 +     - Copied, and taken at a later block start as before if one is left when
 +       its table and matrix are ready.
 +   * - Commit whose shadow still waits when the last stored block starts after
-+       an overflow
-+     - Dropped at that start. commit_busy falls, COMMIT_BLOCK keeps its value
-+       and commit_dropped is set.
++       an overflow, or that is copied in the cycle of that start
++     - Dropped in the next cycle, in which that start reaches the engine.
++       commit_busy falls, COMMIT_BLOCK keeps its value and commit_dropped is
++       set.
 +   * - Commit copied within one slot before the last stored block starts
 +     - Either taken at that start, so that COMMIT_BLOCK reads the final
 +       BLOCKS_STARTED and no block uses it, or dropped. The order is free, and
 +       STATUS shows which happened.
-+   * - COMMIT write once the last stored block has started after an overflow,
-+       also one that waits on the standby bank or behind a waiting shadow
++   * - COMMIT write copied from the cycle after the last stored block starts
++       after an overflow, also one that waited on the standby bank or behind a
++       waiting shadow until then
 +     - Copied and dropped at once, and acknowledged in the usual time. It sets
 +       commit_dropped and changes nothing else. Every further COMMIT write
 +       until a core reset is treated the same way.
@@ -113,7 +191,7 @@ index 1cc722e..d387c6a 100644
       - Units that belong to the dropped block are sent as zero.
     * - Input word offered while the input is disabled
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 41b9f08..3e9540f 100644
+index 41b9f08..2bd885e 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -294,6 +294,16 @@ input from that cycle. The partly written block is dropped. The blocks already
@@ -133,15 +211,16 @@ index 41b9f08..3e9540f 100644
  At 24 triples in every cycle from the first accepted cycle, the first overrun
  comes in input cycle 4,610, counted from the first accepted cycle as cycle 0.
  The input word of that cycle would complete words of block 432, and the first of
-@@ -479,6 +489,19 @@ The register file and the core are joined by one four-phase level handshake.
+@@ -479,6 +489,20 @@ The register file and the core are joined by one four-phase level handshake.
  5. A bank is refilled only when no block that selected it is unfinished. The
     top tracks the last block that used the standby bank and waits for its sums
     word.
 +6. After an overflow, the start of the last stored block is the last block
-+   start before a core reset. A shadow that the engine does not take at that
-+   start is dropped in the same cycle. From then on the core copies every commit
-+   at once, without waiting for the standby bank, and drops it in the cycle of
-+   the copy, leaving the shadow and the tables as they are. A drop clears
++   start before a core reset. It reaches the engine one cycle after the block
++   starts, as every start does, and a shadow that the engine does not take then
++   is dropped in that cycle. From that cycle on the core copies every commit at
++   once, without waiting for the standby bank, and drops it in the cycle of the
++   copy, leaving the shadow and the tables as they are. A drop clears
 +   STATUS.commit_busy, leaves COMMIT_BLOCK as it was and sets the sticky flag
 +   STATUS.commit_dropped, which only a core reset clears.
 +
@@ -153,7 +232,7 @@ index 41b9f08..3e9540f 100644
  
  After a core reset, the top sends the default table into bank 0 and block 0's
  set (bank 0) before the first block can start. A commit that arrives before
-@@ -544,17 +567,20 @@ every lane to empty, so no unit or sums word from before the reset reaches the
+@@ -544,17 +568,20 @@ every lane to empty, so no unit or sums word from before the reset reaches the
  collector after it. The top drives the broadcast reset bit for the whole time.
  
  A core reset alone clears the pipeline, the pointers and flags of both buffers,
