@@ -25,12 +25,13 @@ $(ECO_HOME)/tree.digest: FORCE
 	@(echo $(TRACKED) $(notdir $(ECO_PATCHES)); cat $(DIGEST_INPUTS)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO) tree inputs changed"; fi
 
+# The copy's build folder stays, so that its synthesis is redone only when its sources change.
 $(ECO_TREE)/tree.stamp: $(ECO_HOME)/tree.digest
-	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)/build
+	find $(ECO_TREE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	cd $(PROJECT_ROOT) && cp --parents $(TRACKED) $(ECO_TREE)
 	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO_TREE) < $(patch)$(newline))
-	ln -s $(BUILD)/../eq_tile $(ECO_TREE)/build/eq_tile
+	ln -sfn $(BUILD)/../eq_tile $(ECO_TREE)/build/eq_tile
 	touch $@
 
 eco-tree: $(ECO_TREE)/tree.stamp $(ECO_HOME)/design.json
