@@ -40,6 +40,23 @@ lef = "build/eq_tile/views/eq_tile.lef"
 gds = "build/eq_tile/views/eq_tile.gds"
 lib = { slow = "build/eq_tile/views/eq_tile_ss.lib", typical = "build/eq_tile/views/eq_tile_tt.lib", fast = "build/eq_tile/views/eq_tile_ff.lib" }
 
+# Hand-off views of the ECO's top kept in the checkout, against the copies of this build
+[[rebuilt]]
+committed = "handoff/eco1/views/belitung_eq.lef"
+built = "build/handoff-eco1/views/belitung_eq.lef"
+
+[[rebuilt]]
+committed = "handoff/eco1/views/belitung_eq_ss.lib"
+built = "build/handoff-eco1/views/belitung_eq_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/views/belitung_eq_ff.lib"
+built = "build/handoff-eco1/views/belitung_eq_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/views/belitung_eq_tt.lib"
+built = "build/handoff-eco1/views/belitung_eq_tt.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
