@@ -197,3 +197,13 @@ outline.
      - 62.6% / 74.1%
      - 3.4% / 2.5%
      - 6,269 / 84,083
+   * - 014
+     - ECO 1 on release 1.1's routed top (13 cells added, none moved, 45 nets rerouted): SIGNOFF PASS of belitung_eq_eco1
+     - top +92.3 / 0
+     - top +7.4
+     - 0 router violations after the ECO's route
+     - 0
+     - 30,988
+     - 74.1%
+     - 2.5%
+     - 84,083
