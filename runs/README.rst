@@ -201,7 +201,7 @@ outline.
      - ECO 1 on release 1.1's routed top (13 cells added, none moved, 45 nets rerouted): SIGNOFF PASS of belitung_eq_eco1
      - top +92.3 / 0
      - top +7.4
-     - 0 router violations after the ECO's route
+     - not reported by the incremental route; 0 router violations
      - 0
      - 30,988
      - 74.1%
