@@ -2,6 +2,80 @@
 belitung-eq releases
 =====================
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with ECO 1, commit 74b218a on main. After an
+overflow, once no stored block is left to start, the core drops a commit
+instead of holding it, so a COMMIT write is always acknowledged in the usual
+time and the register port never waits on the data path without bound. The
+sticky flag STATUS[2] commit_dropped reports the drop until the next core
+reset. Everything else is unchanged: the other registers, the data path, the
+ports and their timing, and the behaviour before any overflow. eco/README.rst
+gives the change, and the copy's specification and interface document give
+every case.
+
+ECO 1 was made as an ECO. Release 1.1's RTL and scripts are unchanged, and
+make rebuilds its layouts byte for byte. The change stands as patches in
+eco/eco1, which make applies to a copy of the checkout, and
+flow/eco1/belitung_eq.tcl adds 13 cells to release 1.1's routed top without
+moving any cell of it. The tile is untouched. The ECO's own sign-off
+configuration (signoff/belitung_eq_eco1.toml) holds the same locked limits and
+constraints, a [frozen] table against release 1.1 and the ECO's own goals.
+
+The release run (run 015) built it from a clean clone with an empty build
+folder: ``make signoff SIGNOFF_FLAGS=--release`` rebuilt both levels of release
+1.1 from the RTL to GDS, ran ECO 1 on the routed top, signed off the tile,
+release 1.1's top and the ECO with the release bars, and ran the own checks on
+both tops, every one of which passed. ``make handoff-eco RUN=015`` assembled the
+package of release 1.2::
+
+    SIGNOFF PASS eq_tile: 28 passed; not applicable: frozen, macros, antenna, levels, goals, faults
+    SIGNOFF PASS belitung_eq: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS belitung_eq_eco1: 32 passed; not applicable: antenna, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.2 (runs 014 and 015)
+   * - ECO: cells moved, added, nets rerouted
+     - 0; at most 23, the synthesized difference; at most 92
+     - 0; 13; 45
+   * - Setup at SS, hold at FF, both modes
+     - met at 1.0 GHz
+     - tile +34.8 / +7.6 ps, top +92.3 / +7.4 ps
+   * - Flat timing across the hierarchy, SS and FF, both modes
+     - met in every class
+     - setup +27.5 ps, hold +7.6 ps at FF and +20.8 ps at SS
+   * - Clock skew over the block
+     - at most 100 ps
+     - 33.8 ps at SS, 23.2 ps at FF
+   * - SLVT share
+     - at most 32% per partition
+     - tile 3.4%, top 2.5%
+   * - Static IR drop
+     - tile 1.0%, top 2.0%
+     - tile 0.29%, top 1.84% (VDD)
+   * - Die
+     - at most 84,100 um\ :sup:`2`
+     - 228.312 x 368.280 um, 84,083 um\ :sup:`2`
+   * - Coverage, mutants of the changed design
+     - 90% of lines and branches; sign-off's bars
+     - 100%; 26 of 30 and 20 of 20
+   * - Power at TT on the workload
+     - SRAMs at 3 mW each
+     - 307.2 mW (estimate, as in release 1.0)
+
+The package's top is the ECO's: its GDS, netlists, SPEF, timing models,
+scan description and sign-off results are new, and its abstract equals
+release 1.1's. handoff/eco1/ keeps the readable part with the manifest, which
+run 015's record compares with release 1.1's. The open items are release
+1.1's, and one more from the ECO's review (design review, case E1): while the
+input is stopped without an overflow, a second COMMIT write behind a waiting
+shadow still waits for the next block start.
+
 Release 1.1
 ===========
 

@@ -207,3 +207,13 @@ outline.
      - 74.1%
      - 2.5%
      - 84,083
+   * - 015
+     - release 1.2 from a clean clone: release 1.1's layouts byte for byte and ECO 1, SIGNOFF PASS of eq_tile, belitung_eq and belitung_eq_eco1 with the release bars and the lock
+     - tile +34.8 / 0, top +92.3 / 0
+     - tile +7.6, top +7.4
+     - 0 tracks (release 1.1's routes)
+     - 0
+     - 23,429 / 30,988
+     - 62.6% / 74.1%
+     - 3.4% / 2.5%
+     - 6,269 / 84,083
