@@ -8,7 +8,10 @@ recomputed. Every case below failed against the plan as it stood, and the plan
 was changed for each. Cases R1 to R11 come from the first pass and S1 to S3
 from a second pass over the changed plan. F1 comes from a pass over the
 floorplan once the top had been routed, when its global route could not be
-brought to zero overflow. The last column names the runs that now cover each
+brought to zero overflow. E1 to E5 come from the review of ECO 1, which
+drops commits once an overflow has left no stored block to start, and from
+its first tests. E1 is a fault that the change does not remove, and the others
+changed its documents. The last column names the runs that now cover each
 case, or says what stays uncovered.
 
 .. list-table::
@@ -169,6 +172,59 @@ case, or says what stays uncovered.
        every routing layer. The die stays 228.312 x 368.280 um.
      - Run 011 (the demand and twenty variants), run 012 (global route 0 and 0,
        floorplan checks, static drop and every sign-off check).
+   * - E1
+     - moderate
+     - The input stops without an overflow while a shadow waits. A second
+       COMMIT write is acknowledged only when that shadow is taken, which needs
+       a block start, so the register port still waits without bound until the
+       input resumes or a core reset. This is release 1.1 behaviour that the
+       change does not cover.
+     - None in ECO 1. The interface document tells software to read STATUS
+       until commit_busy is low before it writes COMMIT again. A fix in RTL
+       changes behaviour outside the change and needs a change of its own.
+     - No bench run. Shown in a directed simulation of the review (2,000
+       ``cfg_clk`` cycles without an acknowledge).
+   * - E2
+     - minor
+     - A commit copied within one slot before the last stored block starts is
+       taken at that start or dropped, depending on when its six table words
+       find free broadcast cycles and when the matrix unit is done. The first
+       text of the change gave one outcome.
+     - The documents give the outcome as free, and STATUS shows which one
+       happened.
+     - Bench run ``overflow`` (ten overflows with a commit 10 to 1 cycles
+       before the last start, each outcome one of the two) and the model's
+       tests of the commit rules.
+   * - E3
+     - minor
+     - A core reset while the handshake of a dropped commit is still open. The
+       core copies the request again after the reset and it applies from
+       block 0, which the first text did not say.
+     - The documents count a dropped commit as copied (Resets, Where requests
+       meet).
+     - Bench run ``core_reset`` (a drop, a core reset in mid-traffic, and a
+       COMMIT in the first cycle after it, copied at edge 36 and applied from
+       block 0). The reset inside an open handshake was simulated in the
+       review only.
+   * - E4
+     - minor
+     - After a drop the engine keeps its flags for the shadow's table and
+       matrix. If the drained state could end before a core reset, a later
+       commit would be taken with a stale matrix and an unsent table.
+     - None needed, since the overflow flag is sticky and no block is written
+       after an overflow. Two assertions in the scheduler hold both facts.
+     - The assertions, in every bench run in both simulators.
+   * - E5
+     - minor
+     - The first text of the change put the drop state in the cycle in which
+       the last stored block starts. The engine sees a start one cycle later,
+       so a commit that waits for the standby bank is copied one cycle later
+       than that text said, and its ``cfg_ack`` can come one ``cfg_clk`` cycle
+       later.
+     - The documents give the cycle in which the start reaches the engine, and
+       the model follows them.
+     - Bench run ``overflow``, which found it (the acknowledge edge of that
+       commit, exact to one ``clk`` cycle), and the model's tests.
 
 These parts were worked through and held: the throughput of 23.27 triples per
 cycle, at most 11 feeder writes per cycle on distinct banks, the feeder read

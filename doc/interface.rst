@@ -240,7 +240,14 @@ When the core copies at once, a COMMIT write is acknowledged about five
 ``cfg_clk`` cycles after the port registers it, and the return to idle takes
 about three more (both planned). The core delays its copy for a commit while an earlier
 shadow is still waiting or the standby table bank is in use (Specification,
-Commit rules). A snapshot copies STATUS, COMMIT_BLOCK, BLOCKS_STARTED and
+Commit rules). After an overflow, once no stored block is left to start, the
+core copies at once and drops the commit, so a COMMIT write is then always
+acknowledged in the usual time.
+
+Software should read STATUS until commit_busy is low before it writes COMMIT
+again. A second COMMIT write behind a waiting shadow is acknowledged only when
+that shadow is taken, which needs a block start, so while the input is stopped
+without an overflow it waits until the input resumes or a core reset. A snapshot copies STATUS, COMMIT_BLOCK, BLOCKS_STARTED and
 ANGLES_NOW in one ``clk`` cycle, so the four always agree with each other. One
 snapshot serves only the read that asked for it.
 
@@ -273,12 +280,13 @@ Register map
    * - 0x003
      - COMMIT
      - write
-     - any data starts a commit, acknowledged when the core has copied it
+     - any data starts a commit, acknowledged when the core has copied it, or
+       at once after an overflow that left no stored block to start
      -
    * - 0x008
      - STATUS
      - read, snapshot
-     - [0] overflow, [1] commit busy
+     - [0] overflow, [1] commit busy, [2] commit dropped (sticky until a core reset)
      - 0
    * - 0x009
      - COMMIT_BLOCK
@@ -314,25 +322,29 @@ read-write registers, and after a core reset for the snapshot registers.
 The read-write registers are staging fields. The core uses them only from the
 commit that copies them, never while they are written. STATUS.commit_busy is
 high from the core's copy until the engine takes the commit at a block start,
-and COMMIT_BLOCK changes in the same cycle as commit_busy falls. BLOCKS_STARTED
-counts modulo 2\ :sup:`32`.
+and COMMIT_BLOCK changes in the same cycle as commit_busy falls. A commit that
+the core drops after an overflow clears commit_busy and leaves COMMIT_BLOCK as
+it was. STATUS.commit_dropped is set in the cycle of the drop, is sticky, and
+is cleared only by a core reset. BLOCKS_STARTED counts modulo 2\ :sup:`32`.
 
 A typical sequence writes the table, taps, angles and CTRL, writes COMMIT, and
 then reads STATUS until commit_busy is low. COMMIT_BLOCK then gives the first
-block that runs with the new values.
+block that runs with the new values, unless commit_dropped is set, in which
+case the commit was not applied and a core reset is needed to apply it.
 
 
 Resets at the ports
 ===================
 
 A core reset alone disables the input, drops ``fec_valid``, and clears the
-blocks in flight, the overflow flag and the adaptation state. The core runs with
+blocks in flight, the overflow and commit-dropped flags and the adaptation state. The core runs with
 the defaults until the next commit. The register port keeps working during a
 core reset, except that commits and snapshot reads wait until the core has left
 reset.
 
 A register reset alone returns the registers to their reset values, holds
-``cfg_ack`` low while it lasts, and leaves the data path untouched. Input,
+``cfg_ack`` low while it lasts, and leaves the data path untouched. STATUS.overflow
+and STATUS.commit_dropped belong to the core and keep their values. Input,
 output and adaptation go on without a gap.
 
 The cycles in which ``adc_valid`` is first taken and a register access is first
@@ -394,10 +406,40 @@ resource, and what happens.
      - That word and every later one are dropped until a core reset. The
        partly written block is dropped, the blocks already stored are finished,
        and STATUS.overflow is set.
-   * - Commit after an overflow
-     - The commit is copied and taken at the next block start, if a stored
-       block is still waiting to start. If none is left, commit_busy stays high
-       and a further COMMIT write waits until a core reset.
+   * - Commit after an overflow, with stored blocks still waiting to start
+     - Copied, and taken at a later block start as before if one is left when
+       its table and matrix are ready.
+   * - Commit whose shadow still waits when the last stored block starts after
+       an overflow, or that is copied in the cycle of that start
+     - Dropped in the next cycle, in which that start reaches the engine.
+       commit_busy falls, COMMIT_BLOCK keeps its value and commit_dropped is
+       set.
+   * - Commit copied within one slot before the last stored block starts
+     - Either taken at that start, so that COMMIT_BLOCK reads the final
+       BLOCKS_STARTED and no block uses it, or dropped. The order is free, and
+       STATUS shows which happened.
+   * - COMMIT write copied from the cycle after the last stored block starts
+       after an overflow, also one that waited on the standby bank or behind a
+       waiting shadow until then
+     - Copied and dropped at once, and acknowledged in the usual time. It sets
+       commit_dropped and changes nothing else. Every further COMMIT write
+       until a core reset is treated the same way.
+   * - Snapshot copied in the cycle of a drop
+     - The snapshot shows the values before the drop (commit_busy high if a
+       shadow waits, commit_dropped low, BLOCKS_STARTED before the last
+       start). The drop and the last BLOCKS_STARTED step always appear in the
+       same snapshot.
+   * - Core reset before or after a drop
+     - commit_dropped and overflow are cleared. A COMMIT whose handshake is
+       still in progress is copied again after the reset and applies from
+       block 0.
+   * - Register reset during a dropped commit
+     - The drop stands and commit_dropped stays set. The ``cfg_ack`` of that
+       write may be lost, and after the reset the port starts no handshake
+       until the core's acknowledge is low again.
+   * - Second COMMIT write while a shadow waits and the input has stopped
+       without an overflow
+     - Waits until the next block start or a core reset.
    * - Last FEC word after an overflow
      - Units that belong to the dropped block are sent as zero.
    * - Input word offered while the input is disabled

@@ -294,6 +294,16 @@ input from that cycle. The partly written block is dropped. The blocks already
 stored are finished and sent. The sticky flag STATUS.overflow is set and stays
 set until a core reset, and ``adc_valid`` is ignored until then.
 
+Since no block is written after an overflow, the blocks that were stored when it
+happened are the last ones to start before the next core reset. A commit can
+still be taken at one of those block starts. Once the last of them has started,
+no block start is left to take a commit, so the core drops commits from then on
+(Commit rules, rule 6). The register port therefore keeps answering, and
+software reads STATUS.commit_dropped to learn that its commit was not applied.
+The flag is set only after an overflow, so STATUS[2] = 1 implies STATUS[0] = 1,
+and a drop comes at the last block start, never at the overflow itself, because
+the buffer is full when the overflow is found.
+
 At 24 triples in every cycle from the first accepted cycle, the first overrun
 comes in input cycle 4,610, counted from the first accepted cycle as cycle 0.
 The input word of that cycle would complete words of block 432, and the first of
@@ -479,6 +489,20 @@ The register file and the core are joined by one four-phase level handshake.
 5. A bank is refilled only when no block that selected it is unfinished. The
    top tracks the last block that used the standby bank and waits for its sums
    word.
+6. After an overflow, the start of the last stored block is the last block
+   start before a core reset. It reaches the engine one cycle after the block
+   starts, as every start does, and a shadow that the engine does not take then
+   is dropped in that cycle. From that cycle on the core copies every commit at
+   once, without waiting for the standby bank, and drops it in the cycle of the
+   copy, leaving the shadow and the tables as they are. A drop clears
+   STATUS.commit_busy, leaves COMMIT_BLOCK as it was and sets the sticky flag
+   STATUS.commit_dropped, which only a core reset clears.
+
+Whether a commit that is copied within one slot (11 cycles) before the last
+stored block starts is taken there or dropped depends on when its six table
+words find free broadcast cycles and when the shared matrix unit is done, so the
+outcome is free. If it is taken, its first block is the final BLOCKS_STARTED,
+and no block runs with it. STATUS shows which case happened.
 
 After a core reset, the top sends the default table into bank 0 and block 0's
 set (bank 0) before the first block can start. A commit that arrives before
@@ -544,17 +568,20 @@ every lane to empty, so no unit or sums word from before the reset reaches the
 collector after it. The top drives the broadcast reset bit for the whole time.
 
 A core reset alone clears the pipeline, the pointers and flags of both buffers,
-the slot counter, the overflow flag and the adaptation state, and drops any
-shadow. Because the synchronizer output is registered once more, ``fec_valid``
+the slot counter, the overflow and commit-dropped flags and the adaptation
+state, and drops any shadow. Because the synchronizer output is registered once more, ``fec_valid``
 is low and ``adc_valid`` is ignored from the third ``clk`` edge after ``rst_n``
 falls, and one FEC word can still leave in the two cycles before that. The core then takes the defaults until the
 next commit. The register fields keep their values, but the core does not use
 them until they are committed. A commit that is not yet copied waits and is
-copied after the reset. The Interface document gives every case.
+copied after the reset. A dropped commit counts as copied, so if the register port
+still holds its request when the core leaves reset, it is copied again and
+applies from block 0. The Interface document gives every case.
 
 A register reset alone returns every register to its default and leaves the
-running core untouched. The shadow, the engine and the tables in the tiles
-keep their values, and traffic continues without a gap.
+running core untouched. The shadow, the engine, the tables in the tiles and the
+overflow and commit-dropped flags keep their values, and traffic continues
+without a gap.
 
 First accepted cycles
 ---------------------

@@ -11,6 +11,18 @@ package eq_ref_pkg;
   localparam int FIRST_ACK_EDGE = 6;
   localparam int FULL_RATE_OVERFLOW_CYCLE = 4610;
 
+  // The core leaves reset at edge 3 and holds it for 32 cycles, so it answers from edge 36
+  localparam int CORE_ANSWER_EDGE = 36;
+
+  // A commit copied at once: the request level rises at the registering edge or the next one,
+  // crosses two clk stages and is copied well within one cfg_clk cycle, and the acknowledge
+  // crosses two cfg_clk stages before the port raises cfg_ack. That is four edges at most, one
+  // less than the planned figure of about five.
+  localparam int COMMIT_ACK_EDGES = 4;
+
+  // Start of block 431, the last one stored after the overflow above, from the model's schedule
+  localparam int FULL_RATE_LAST_START_CYCLE = 4763;
+
   // Register map
   localparam logic [15:0] REG_ID             = 16'h000;
   localparam logic [15:0] REG_CTRL           = 16'h001;

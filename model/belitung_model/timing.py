@@ -31,3 +31,4 @@ BROADCAST_STAGES = 1
 # Derived from the values above by the tests
 D = 13
 FULL_RATE_OVERFLOW_CYCLE = 4610
+FULL_RATE_LAST_START_CYCLE = 4763

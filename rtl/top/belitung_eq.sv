@@ -42,30 +42,32 @@ module belitung_eq
   logic [SUMS_W-1:0] sums_data;
   logic [31:0]       sums_block;
   logic              overflow;
+  logic              overflow_drained;
   logic [BC_W-1:0]   bc_word;
 
   eq_control u_control (
-    .clk          (clk),
-    .cfg_clk      (cfg_clk),
-    .rst_n        (rst_n),
-    .cfg_rst_n    (cfg_rst_n),
-    .scan_en      (scan_en),
-    .cfg_req      (cfg_req),
-    .cfg_we       (cfg_we),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
-    .cfg_ack      (cfg_ack),
-    .cfg_rdata    (cfg_rdata),
-    .core_rst     (core_rst),
-    .input_enable (input_enable),
-    .block_start  (block_start),
-    .block_number (block_number),
-    .set_ready    (set_ready),
-    .sums_valid   (sums_valid),
-    .sums_data    (sums_data),
-    .sums_block   (sums_block),
-    .overflow     (overflow),
-    .bc_word      (bc_word)
+    .clk              (clk),
+    .cfg_clk          (cfg_clk),
+    .rst_n            (rst_n),
+    .cfg_rst_n        (cfg_rst_n),
+    .scan_en          (scan_en),
+    .cfg_req          (cfg_req),
+    .cfg_we           (cfg_we),
+    .cfg_addr         (cfg_addr),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_ack          (cfg_ack),
+    .cfg_rdata        (cfg_rdata),
+    .core_rst         (core_rst),
+    .input_enable     (input_enable),
+    .block_start      (block_start),
+    .block_number     (block_number),
+    .set_ready        (set_ready),
+    .sums_valid       (sums_valid),
+    .sums_data        (sums_data),
+    .sums_block       (sums_block),
+    .overflow         (overflow),
+    .overflow_drained (overflow_drained),
+    .bc_word          (bc_word)
   );
 
   // Feeder
@@ -97,17 +99,18 @@ module belitung_eq
   logic [2:0]  cycle_phase;
 
   eq_slot_scheduler u_scheduler (
-    .clk           (clk),
-    .core_rst      (core_rst),
-    .block_written (block_written),
-    .overrun       (overrun),
-    .overflow      (overflow),
-    .set_ready     (set_ready),
-    .block_start   (block_start),
-    .block_number  (block_number),
-    .start_tile    (start_tile),
-    .start_word    (start_word),
-    .cycle_phase   (cycle_phase)
+    .clk              (clk),
+    .core_rst         (core_rst),
+    .block_written    (block_written),
+    .overrun          (overrun),
+    .overflow         (overflow),
+    .overflow_drained (overflow_drained),
+    .set_ready        (set_ready),
+    .block_start      (block_start),
+    .block_number     (block_number),
+    .start_tile       (start_tile),
+    .start_word       (start_word),
+    .cycle_phase      (cycle_phase)
   );
 
   // Feeder buffer

@@ -37,6 +37,7 @@ module eq_control
   input  logic [31:0]       sums_block,
   // verilator lint_on UNUSEDSIGNAL
   input  logic              overflow,
+  input  logic              overflow_drained,
   output logic [BC_W-1:0]   bc_word
 );
 
@@ -122,6 +123,7 @@ module eq_control
 
   logic                     snap_overflow;
   logic                     snap_commit_busy;
+  logic                     snap_commit_dropped;
   logic [31:0]              snap_commit_block;
   logic [31:0]              snap_blocks_started;
   logic [3*ANGLE_W-1:0]     snap_angles;
@@ -143,6 +145,7 @@ module eq_control
     .snapshot_acknowledge (snapshot_acknowledge_cfg),
     .snap_overflow        (snap_overflow),
     .snap_commit_busy     (snap_commit_busy),
+    .snap_commit_dropped  (snap_commit_dropped),
     .snap_commit_block    (snap_commit_block),
     .snap_blocks_started  (snap_blocks_started),
     .snap_angles          (snap_angles),
@@ -159,6 +162,7 @@ module eq_control
   logic                     standby_free;
   logic                     shadow_take;
   logic                     shadow_pending;
+  logic                     commit_dropped;
   logic                     shadow_rot_en;
   logic                     shadow_ffe_en;
   logic [STEP_W-1:0]        shadow_step_rot;
@@ -174,8 +178,10 @@ module eq_control
     .commit_request     (commit_request_core),
     .commit_acknowledge (commit_acknowledge),
     .standby_free       (standby_free),
+    .overflow_drained   (overflow_drained),
     .shadow_take        (shadow_take),
     .shadow_pending     (shadow_pending),
+    .commit_dropped     (commit_dropped),
     .cfg_rot_en         (rot_en),
     .cfg_ffe_en         (ffe_en),
     .cfg_step_rot       (step_rot),
@@ -253,6 +259,7 @@ module eq_control
   always_ff @(posedge snapshot_clk) begin
     snap_overflow       <= overflow;
     snap_commit_busy    <= commit_request_core || shadow_pending;
+    snap_commit_dropped <= commit_dropped;
     snap_commit_block   <= commit_block;
     snap_blocks_started <= blocks_started;
     snap_angles         <= angles_now;

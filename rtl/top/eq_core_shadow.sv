@@ -12,8 +12,10 @@ module eq_core_shadow
 
   // Engine
   input  logic                              standby_free,
+  input  logic                              overflow_drained,
   input  logic                              shadow_take,
   output logic                              shadow_pending,
+  output logic                              commit_dropped,
 
   // Register fields, stable while the request is raised
   input  logic                              cfg_rot_en,
@@ -33,15 +35,20 @@ module eq_core_shadow
   output logic [TABLE_ENTRIES*TABLE_W-1:0]  shadow_table
 );
 
-  // The copy is the commit point
+  // The copy is the commit point.
+  // Once an overflow has left no stored block to start, no block start can take a shadow again, so
+  // a waiting shadow is dropped and later copies are acknowledged and dropped at once.
   logic copy;
+  logic drop;
 
-  assign copy = commit_request && !commit_acknowledge && !shadow_pending && standby_free;
+  assign copy = commit_request && !commit_acknowledge && !shadow_pending && (standby_free || overflow_drained);
+  assign drop = overflow_drained && (copy || (shadow_pending && !shadow_take));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       commit_acknowledge <= 1'b0;
       shadow_pending     <= 1'b0;
+      commit_dropped     <= 1'b0;
     end else begin
       if (copy) begin
         commit_acknowledge <= 1'b1;
@@ -49,10 +56,14 @@ module eq_core_shadow
         commit_acknowledge <= 1'b0;
       end
 
-      if (copy) begin
+      if (copy && !overflow_drained) begin
         shadow_pending <= 1'b1;
-      end else if (shadow_take) begin
+      end else if (shadow_take || overflow_drained) begin
         shadow_pending <= 1'b0;
+      end
+
+      if (drop) begin
+        commit_dropped <= 1'b1;
       end
     end
   end
@@ -62,7 +73,7 @@ module eq_core_shadow
 
   eq_clock_gate u_gate (
     .clk         (clk),
-    .enable      (copy && !reset),
+    .enable      (copy && !overflow_drained && !reset),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );

@@ -31,6 +31,7 @@ module eq_reg_file
   // Snapshot, stable while its acknowledge is high
   input  logic                              snap_overflow,
   input  logic                              snap_commit_busy,
+  input  logic                              snap_commit_dropped,
   input  logic [31:0]                       snap_commit_block,
   input  logic [31:0]                       snap_blocks_started,
   input  logic [3*ANGLE_W-1:0]              snap_angles,
@@ -247,7 +248,7 @@ module eq_reg_file
 
   always_comb begin
     case (cfg_addr[1:0])
-      2'd0:    snapshot_value = {30'd0, snap_commit_busy, snap_overflow};
+      2'd0:    snapshot_value = {29'd0, snap_commit_dropped, snap_commit_busy, snap_overflow};
       2'd1:    snapshot_value = snap_commit_block;
       2'd2:    snapshot_value = snap_blocks_started;
       default: snapshot_value = {{(32-3*ANGLE_W){1'b0}}, snap_angles};

@@ -12,6 +12,7 @@ module eq_slot_scheduler
   input  logic        block_written,
   input  logic        overrun,
   output logic        overflow,
+  output logic        overflow_drained,
 
   // Control
   input  logic        set_ready,
@@ -98,8 +99,16 @@ module eq_slot_scheduler
     end
   end
 
+  // After an overflow no block is written again, so once the count is zero no block is left to start
+  assign overflow_drained = overflow & (waiting == '0);
+
   // Checks
   a_waiting_bound: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     waiting <= 6'd24);
+  // A drained state that ended before a core reset would let a later commit find stale shadow flags
+  a_no_block_after_overflow: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    overflow |-> !block_written);
+  a_drained_holds: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    overflow_drained |=> overflow_drained || core_rst);
 
 endmodule
