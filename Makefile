@@ -15,12 +15,9 @@ FLOW := $(MAKE) --no-print-directory -f tools/flow.mk NUM_CORES=$(NUM_CORES)
 
 .PHONY: ci model flow-tests bench design-checks tile-place tile-equivalence tile-early tile-check \
         tile-views top-synth top-place top-route top-views top-early top-check vt-share bump-sources signoff clean \
-        handoff-views handoff handoff-commit handoff-compare eco-tree eco-synth eco eco-design-checks \
-        eco-model eco-checks handoff-eco-views handoff-eco handoff-eco-commit handoff-eco-compare \
-        handoff-eco-release-compare
+        handoff-views handoff handoff-commit handoff-compare
 
-ci: model flow-tests design-checks tile-place tile-equivalence tile-check tile-early top-early vt-share \
-    eco-model eco-design-checks
+ci: model flow-tests design-checks tile-place tile-equivalence tile-check tile-early top-early vt-share
 
 # Reference model and its proofs
 model:
@@ -90,46 +87,6 @@ top-check: top-place
 vt-share: tile-place
 	python3 scripts/vt_share.py --limit 32 build/eq_tile/placed.v
 
-# ECO 1 of the top (tools/eco.mk): a copy of the checkout in build/eco1/tree with the patches of
-# eco/eco1, its synthesis, and the ECO script on the routed top of release 1.1, whose layout the
-# targets above rebuild unchanged
-ECO_FLOW := $(MAKE) --no-print-directory -f tools/eco.mk NUM_CORES=$(NUM_CORES)
-ECO_TOP := build/belitung_eq/results/asap7/belitung_eq/eco1
-ECO_CHECKS := build/eco1/checks
-
-eco-tree:
-	$(ECO_FLOW) eco-tree
-
-eco-synth: tile-place
-	$(ECO_FLOW) eco-synth
-
-eco: top-route eco-synth
-	$(ECO_FLOW) eco-layout eco-views
-
-# The copy's reference model, and its lock, sources and bench against the ECO's configuration
-eco-model: eco-tree
-	cd build/eco1/tree && python3 -m pytest -q tests/model
-
-eco-design-checks: eco-tree
-	signoff run signoff/belitung_eq_eco1.toml -j $(DESIGN_CHECK_CORES) --only lock,design,bench \
-	  --out build/signoff-design-belitung_eq_eco1
-
-# The own checks on the ECO's top: flat timing and skew across both levels, scan shift through
-# every chain, the four-state reset check on the copy's RTL (STATUS[2] watched), the SLVT share,
-# both floorplan checks and the routed top check
-ECO_CHECK_FILES := TOP_NETLIST=$(abspath $(ECO_TOP))/6_final.v TOP_SPEF=$(abspath $(ECO_TOP))/6_final.spef \
-  TOP_DEF=$(abspath $(ECO_TOP))/6_final.def CHECK_OUT=$(abspath $(ECO_CHECKS))
-
-eco-checks: eco
-	status=0; \
-	$(MAKE) --no-print-directory -f tools/checks.mk flat-timing skew scan-shift $(ECO_CHECK_FILES) || status=1; \
-	$(MAKE) --no-print-directory -C build/eco1/tree -f tools/checks.mk x-check CHECK_OUT=$(abspath $(ECO_CHECKS)) || status=1; \
-	python3 scripts/vt_share.py --limit 32 $(TILE_FINAL) $(ECO_TOP)/6_final.v || status=1; \
-	$(FLOW) LEVEL=eq_tile check-floorplan || status=1; \
-	$(ECO_FLOW) check-top-floorplan-eco || status=1; \
-	$(ECO_FLOW) check-top-routed-eco || status=1; \
-	exit $$status
-
 # Every level from RTL to GDS, the sign-off of each (tile first, since the top's levels check
 # reads the tile's verdict), and the project's own checks. Every step runs, and the target fails
 # at the end if any of them failed.
@@ -143,7 +100,7 @@ bump-sources: top-place
 	python3 scripts/bump_sources.py $(TOP_REPORTS)/bumps.csv --die-height \
 	  $$(awk '/^DIEAREA/ {print $$8 / 1000}' build/belitung_eq/placed.def) --out signoff/belitung_eq.bumps.toml
 
-signoff: top-route top-views bump-sources handoff-views eco handoff-eco-views
+signoff: top-route top-views bump-sources handoff-views
 	status=0; \
 	signoff run signoff/eq_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -152,8 +109,6 @@ signoff: top-route top-views bump-sources handoff-views eco handoff-eco-views
 	$(FLOW) LEVEL=eq_tile check-floorplan || status=1; \
 	$(TOP_FLOW) check-top-floorplan || status=1; \
 	$(TOP_FLOW) check-top-routed || status=1; \
-	signoff run signoff/belitung_eq_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Hand-off package for chip integration, from the signed-off build of both levels; the layout and
@@ -161,7 +116,8 @@ signoff: top-route top-views bump-sources handoff-views eco handoff-eco-views
 # copies kept in handoff/ can be compared with each new build (the [[rebuilt]] entries of sign-off).
 #   make handoff RUN=009      the whole package in build/handoff, with its manifest
 #   make handoff-commit       what handoff/ keeps of it
-#   make handoff-compare      build/handoff against handoff/manifest.csv
+#   make handoff-compare      build/handoff against handoff/manifest.csv, or MANIFEST=FILE
+#                             (handoff/eco1/manifest.csv is release 1.2's)
 HANDOFF_LEVELS := eq_tile belitung_eq
 HANDOFF := python3 scripts/handoff.py --build build --out build/handoff
 FLOW_HOME ?= /opt/orfs/flow
@@ -170,7 +126,7 @@ HANDOFF_LEFS := $(HANDOFF_LEF_DIR)/asap7_tech_1x_201209.lef $(sort $(wildcard $(
                 $(HANDOFF_LEF_DIR)/fakeregfile_128x64.lef $(HANDOFF_LEF_DIR)/fakeregfile_64x64.lef
 OPENROAD_EXE ?= openroad
 
-ifneq ($(filter handoff handoff-eco,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifeq ($(strip $(RUN)),)
 $(error make handoff needs the name of the run, for example make handoff RUN=009)
 endif
@@ -191,33 +147,10 @@ handoff: handoff-views
 handoff-commit:
 	$(HANDOFF) commit --into handoff
 
+MANIFEST ?= handoff/manifest.csv
+
 handoff-compare:
-	$(HANDOFF) compare --manifest handoff/manifest.csv
-
-# The same for release 1.2, whose top is that of ECO 1, with the ECO's sign-off and own checks.
-# handoff-eco-release-compare lists what differs from the package of release 1.1.
-HANDOFF_ECO := python3 scripts/handoff.py --build build --out build/handoff-eco1 --variant belitung_eq=eco1 \
-  --checks $(ECO_CHECKS)
-
-handoff-eco-views: $(if $(filter signoff,$(MAKECMDGOALS)),eco)
-	$(HANDOFF_ECO) views $(foreach level,$(HANDOFF_LEVELS),--level $(level))
-
-handoff-eco: handoff-eco-views
-	$(HANDOFF_ECO) package --run $(RUN) $(foreach level,$(HANDOFF_LEVELS),--level $(level)) \
-	  $(foreach lef,$(HANDOFF_LEFS),--lef $(lef)) --openroad "$(OPENROAD_EXE)" --threads 4 \
-	  --chains eq_tile:scan_up_in:scan_up_out --chains eq_tile:scan_dn_in:scan_dn_out \
-	  --chains belitung_eq:scan_in:scan_out \
-	  --scan-check eq_tile:scan-shift-tile --scan-check belitung_eq:scan-shift-top \
-	  $(foreach check,flat-timing skew scan-shift-tile scan-shift-top x-check,--check $(check))
-
-handoff-eco-commit:
-	$(HANDOFF_ECO) commit --into handoff/eco1
-
-handoff-eco-compare:
-	$(HANDOFF_ECO) compare --manifest handoff/eco1/manifest.csv
-
-handoff-eco-release-compare:
-	$(HANDOFF_ECO) compare --manifest handoff/manifest.csv
+	$(HANDOFF) compare --manifest $(MANIFEST)
 
 # Pictures of both routed levels in build/pictures, drawn from the DEF, guides and reports that the
 # layout runs left in build/; no stage of the layout is run again

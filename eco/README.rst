@@ -1,11 +1,15 @@
 ECOs
 ====
 
-Release 1.1 is frozen. Its RTL, bench and scripts stay as they are, so that make
-rebuilds its routed database byte for byte, and each later change comes as an
-ECO: patches in eco/NAME/ against the frozen tree, which make applies to a copy
-of the checkout in build/NAME/tree (never to the checkout), a script on the
-routed database of release 1.1, and a sign-off configuration of its own.
+This folder keeps the record of the ECOs made on a frozen release. ECO 1 was
+made on release 1.1 and gave release 1.2: patches in eco/eco1/ against the
+frozen tree, which make applied to a copy of the checkout (never to the
+checkout), a script on the routed database of release 1.1, and a sign-off
+configuration of its own. The five patches were later applied to the sources
+as they stand, so release 2.0 holds the change in its RTL, documents, model,
+bench and reset check, and main's make no longer builds the ECO. Release 1.2
+is rebuilt from its own commit (74b218a), where the ECO's make include, script
+and configuration still are; the README's table of releases gives the commands.
 
 ECO 1: a commit after an overflow never stalls the register port
 ------------------------------------------------------------------
@@ -56,14 +60,15 @@ Files
    * - eco1/4-model.patch, eco1/5-bench.patch
      - the reference model and the testbench: the drop, its flag and the
        acknowledge times after an overflow
-   * - flow/belitung_eq/eco1.tcl
+   * - flow/eco1/belitung_eq.tcl (commit 74b218a)
      - the ECO on the routed top of release 1.1: 13 cells placed in rows of
        fill cells, wired to the release netlist, and the touched nets routed
        again
-   * - signoff/belitung_eq_eco1.toml
+   * - signoff/belitung_eq_eco1.toml (commit 74b218a)
      - the ECO's sign-off: the locked limits of the top, the same constraints,
        [frozen] against release 1.1 and the ECO's own goals
 
-``make eco`` builds the copy, its synthesis, the ECO's layout and its views;
-``make signoff`` runs it after both levels of release 1.1, followed by the own
-checks on the ECO's top (``make eco-checks``).
+At commit 74b218a, ``make eco`` builds the copy, its synthesis, the ECO's
+layout and its views, and ``make signoff`` runs the ECO's sign-off after both
+levels of release 1.1, followed by the own checks on the ECO's top
+(``make eco-checks``).
