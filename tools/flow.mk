@@ -41,6 +41,10 @@ export TECH_LEF := $(call orfs_value,TECH_LEF)
 export SC_LEF := $(call orfs_value,SC_LEF)
 export ADDITIONAL_LEFS := $(call orfs_value,ADDITIONAL_LEFS)
 
+# Hold repair pads only the ends that miss the margin (hooks/hold_repair.tcl, which the levels'
+# repair hooks source)
+export HOLD_REPAIR_TCL := $(TOOLS)/hooks/hold_repair.tcl
+
 # The scan enable stays free in the flow's timing, so shift paths are timed and padded too
 export SCAN_EN_FREE := 1
 
@@ -68,7 +72,7 @@ EQUIVALENCE_CLOCKS ?= clk
 # not touch the placement.
 CTS_VARIABLES := PRE_CTS_TCL POST_CTS_TCL CTS_ARGS CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                  CTS_BUF_DISTANCE CLOCK_WIRE_LAYER SKIP_CTS_REPAIR_TIMING CLOCK_TREE_SDC_FILE CORNERS \
-                 SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+                 SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SCAN_ORDER_TCL SCAN_ORDER_INPUTS
 GRT_VARIABLES := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL FASTROUTE_TCL GLOBAL_ROUTE_ARGS \
                  MIN_CLK_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
                  MAX_REPAIR_ANTENNAS_ITER_GRT
@@ -94,13 +98,13 @@ $(BUILD)/%.digest: FORCE
 $(BUILD)/synth.digest: DIGEST_INPUTS = $(SYNTH_INPUTS)
 $(BUILD)/layout.digest: DIGEST_INPUTS = $(LAYOUT_INPUTS)
 $(BUILD)/layout.digest: DIGEST_TEXT = $(ORFS_SETTINGS)
-$(BUILD)/cts.digest: DIGEST_INPUTS = $(call stage_files,CTS)
+$(BUILD)/cts.digest: DIGEST_INPUTS = $(call stage_files,CTS) $(HOLD_REPAIR_TCL)
 $(BUILD)/cts.digest: DIGEST_TEXT = $(call stage_text,CTS)
-$(BUILD)/grt.digest: DIGEST_INPUTS = $(call stage_files,GRT)
+$(BUILD)/grt.digest: DIGEST_INPUTS = $(call stage_files,GRT) $(HOLD_REPAIR_TCL)
 $(BUILD)/grt.digest: DIGEST_TEXT = $(call stage_text,GRT)
 $(BUILD)/route.digest: DIGEST_INPUTS = $(call stage_files,ROUTE)
 $(BUILD)/route.digest: DIGEST_TEXT = $(call stage_text,ROUTE)
-$(BUILD)/eco.digest: DIGEST_INPUTS = $(call stage_files,ECO) $(TOOLS)/hooks/eco.tcl
+$(BUILD)/eco.digest: DIGEST_INPUTS = $(call stage_files,ECO) $(TOOLS)/hooks/eco.tcl $(HOLD_REPAIR_TCL)
 $(BUILD)/eco.digest: DIGEST_TEXT = $(call stage_text,ECO)
 $(BUILD)/final.digest: DIGEST_INPUTS = $(call stage_files,FINAL)
 $(BUILD)/final.digest: DIGEST_TEXT = $(call stage_text,FINAL)
