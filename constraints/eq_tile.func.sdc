@@ -39,17 +39,19 @@ set_load 3 $crossing_outputs
 # 5 + 430 + 50 = 485 ps. The two add up to the period less uncertainty plus wire and skew, so
 # two tiles that each meet these budgets also meet the crossing between them.
 #
-# Hold at FF. The driver's earliest clock-to-output is 32 ps (25 ps clock-to-Q less 5%, and its
-# output buffer), the wire at least 1 ps, and the receiver's input path at least 10 ps against
-# 3 ps of hold. Port registers of two tiles may be 30 ps apart at FF. The minimum input delay is
-# 32 + 1 - 30 = 3 ps, which asks 10 ps of this tile's input paths. The minimum output delay is
-# 1 + 10 - 3 - 30 = -22 ps, which asks 32 ps of this tile's clock-to-output. Both together leave
-# the crossing 10 ps of hold uncertainty after the 30 ps of skew.
+# Hold. The port registers of two adjacent tiles are at most 24 ps apart at FF and 46 ps at SS in
+# the top's trees (flat timing, launch early against capture late, with the derates and the
+# credit for the shared part of the tree). A tile's earliest clock-to-output is 49 ps at FF and
+# 98 ps at SS (clock-to-Q of SDFHx1, an inverter and the output buffer), and its earliest input
+# path is 17 ps at FF and 36 ps at SS against 6 to 7 ps of hold. The minimum input delay is the
+# smaller of 49 - 24 and 98 - 46, so 25 ps, and the minimum output delay the smaller of
+# 17 - 6 - 24 and 36 - 7 - 46, so -17 ps. Each side then meets its budget without padding, and
+# the crossing keeps the 10 ps of hold uncertainty after the skew.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 540 $crossing_inputs
-set_input_delay {*}$outside -min 3 $crossing_inputs
+set_input_delay {*}$outside -min 25 $crossing_inputs
 set_output_delay {*}$outside -max 485 $crossing_outputs
-set_output_delay {*}$outside -min -22 $crossing_outputs
+set_output_delay {*}$outside -min -17 $crossing_outputs
 
 # Scan enable comes up the column channel from the top without a register, through the top's
 # own buffer tree, so it is taken to arrive half a period late.

@@ -25,6 +25,6 @@ set_load 3 $crossing_outputs
 # depend on the period, and the 10 ns shift period leaves setup more than 8 ns of room.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 540 $crossing_inputs
-set_input_delay {*}$outside -min 3 $crossing_inputs
+set_input_delay {*}$outside -min 25 $crossing_inputs
 set_output_delay {*}$outside -max 485 $crossing_outputs
-set_output_delay {*}$outside -min -22 $crossing_outputs
+set_output_delay {*}$outside -min -17 $crossing_outputs

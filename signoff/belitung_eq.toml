@@ -140,3 +140,10 @@ reason = "phase codes 5 to 7 are never assigned"
 module = "eq_output_sequencer"
 text = ["word[i] = zero_delay[1][i] ? '0"]
 reason = "an overflow only ever drops a block whose number is a multiple of 3, and such a block starts on an FEC word boundary, so no last word shares units with it: at a full buffer no slot is idle, one block is released in every 11 cycles, and the input gains on the releases only between blocks 3j+2 and 3j+3, whose words are 10 input cycles apart"
+
+# Release 2.0's goal that sign-off measures; hold cells, block cells, leakage of the top's own
+# cells (sign-off's figure holds the SRAMs' models) and flat setup are checked by scripts/goals.py
+# Setup at SS keeps 20 ps after the leakage recovery
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020

@@ -39,7 +39,7 @@ ports = ["scan_up_out*", "scan_dn_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched during layout"
 
-# Port budgets of the tile, derived from the top's timing in the tile's SDC: every port but the
+# Port budgets of the tile, derived from the top's trees in the tile's SDC: every port but the
 # clock and scan enable is one end of a flop-to-flop crossing between tiles through 10 um of channel
 [[timing.port]]
 name = ["scan_en"]
@@ -48,7 +48,19 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["*"]
-input_ns = [0.003, 0.54]
-output_ns = [-0.022, 0.485]
+input_ns = [0.025, 0.54]
+output_ns = [-0.017, 0.485]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
+
+# Release 2.0's goals that sign-off measures; hold cells, block cells and flat setup are
+# checked by scripts/goals.py
+# Setup at SS keeps 20 ps after the leakage recovery
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+# Leakage at TT at least 20% below release 1.1's 22.994 uW (run 012)
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.018395

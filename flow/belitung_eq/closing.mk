@@ -1,11 +1,12 @@
 # belitung_eq settings from the clock tree on
 
 # Clock tree
-# Skew over the whole block, tiles included, must stay under 100 ps, so the tree keeps 50 ps for
-# itself and leaves the rest to the tiles' own trees and to routing. Clock wires are priced on M5,
-# where the trunks go. The SRAMs join the register tree after it is built.
+# The tree builder spends the skew that it is allowed on setup, and every picosecond of it comes
+# back as hold padding at the fast corner. Release 1.1 allowed 50 ps and padded 3,328 paths, so the
+# bound is 15 ps. Clock wires are priced on M5, where the trunks go. The SRAMs and the ADC capture
+# registers join the tree after it is built.
 export CLOCK_WIRE_LAYER = M5
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 15
 export PRE_CTS_TCL = $(BELITUNG_FLOW)/cts_pre.tcl
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again
@@ -14,7 +15,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BELITUNG_FLOW)/cts_post.tcl
 export CLOCK_TREE_SDC_FILE = $(BELITUNG_ROOT)/constraints/belitung_eq.func.sdc
 
-# ECO on the routed top
+# The two chains of the top's own flops are reordered by clock leaf, so that shift paths rarely
+# cross a skew. The eight column chains pass through the tiles and keep their order.
+export SCAN_ORDER_TCL = $(BELITUNG_ROOT)/flow/common/scan_order.tcl
+export SCAN_ORDER_INPUTS = scan_in*
+
+# Hold is repaired to 5 ps at FF, the closure's margin at each level
+export HOLD_SLACK_MARGIN = 5
+
+# ECO on the routed top, with threshold swaps that keep 30 ps of setup slack through every
+# swapped cell
+export VT_RECOVERY_TCL = $(BELITUNG_ROOT)/flow/common/vt_recovery.tcl
+export VT_RECOVERY_SETUP_MARGIN = 30
 export ECO_TCL = $(BELITUNG_FLOW)/eco.tcl
 
 # Hand-off views: the top's abstract, and a timing model at each corner, each written in a session

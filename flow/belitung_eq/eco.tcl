@@ -15,13 +15,20 @@ proc routed_figures {when} {
   return [list $setup $hold $limits]
 }
 
-lassign [routed_figures "routed"] setup hold limits
-if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+# Hold is held to the closure's margin here too
+routed_figures "routed"
+
+# Leakage recovery on the extracted wires, ahead of the repairs
+source $::env(VT_RECOVERY_TCL)
+
+lassign [routed_figures "after the threshold swaps"] setup hold limits
+if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN) && $limits == 0} {
   puts "eco: nothing to mend"
   return
 }
 
 # Changed cells only, with the wires of their nets routed again
+source $::env(HOLD_REPAIR_TCL)
 remove_fillers
 global_route -start_incremental
 if {$limits > 0} {
@@ -30,7 +37,7 @@ if {$limits > 0} {
 # Delay cells for hold, as in the earlier repairs
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 repair_timing -setup -setup_margin 0 -few_cells
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt

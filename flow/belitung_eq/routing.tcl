@@ -22,3 +22,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Delay cells for the repairs after global routing, as after the tree
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+source $::env(HOLD_REPAIR_TCL)

@@ -14,6 +14,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
 export CLOCK_TREE_SDC_FILE = $(PROJECT)/constraints/eq_tile.func.sdc
 
+# Scan chains reordered by clock leaf, so that shift paths rarely cross a skew
+export SCAN_ORDER_TCL = $(PROJECT)/flow/common/scan_order.tcl
+export SCAN_ORDER_INPUTS = scan_*_in*
+
 # Timing repair at both corners
 # Hold inside a tile reads 4 to 6 ps worse in flat timing than alone, so it is padded by 6 ps.
 export SETUP_SLACK_MARGIN = 5
@@ -21,6 +25,11 @@ export HOLD_SLACK_MARGIN = 6
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Threshold swaps keep 30 ps of setup slack through every swapped cell in the flow's own figure,
+# which reads the tile a few ps worse than sign-off does.
+export VT_RECOVERY_TCL = $(PROJECT)/flow/common/vt_recovery.tcl
+export VT_RECOVERY_SETUP_MARGIN = 30
 
 # ECO on the routed tile
 export ECO_TCL = $(TILE_FLOW)/eco.tcl

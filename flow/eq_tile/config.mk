@@ -78,6 +78,7 @@ export TNS_END_PERCENT = 100
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/routing.tcl
 
 # Clock tree, routing, ECO and views
 include $(TILE_FLOW)/closing.mk

@@ -16,13 +16,19 @@ proc eco_figures {when} {
 }
 
 # Hold is held to the flow's margin here too, since flat timing reads it a few ps worse
-lassign [eco_figures "routed"] setup hold limits
+eco_figures "routed"
+
+# Leakage recovery on the extracted wires, ahead of the repairs
+source $::env(VT_RECOVERY_TCL)
+
+lassign [eco_figures "after the threshold swaps"] setup hold limits
 if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN) && $limits == 0} {
   puts "eco: nothing to mend"
   return
 }
 
 # Cells change only where they must, and the wires of the nets they touch are routed again
+source $::env(HOLD_REPAIR_TCL)
 remove_fillers
 global_route -start_incremental
 if {$limits > 0} {
