@@ -72,7 +72,8 @@ EQUIVALENCE_CLOCKS ?= clk
 # not touch the placement.
 CTS_VARIABLES := PRE_CTS_TCL POST_CTS_TCL CTS_ARGS CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                  CTS_BUF_DISTANCE CLOCK_WIRE_LAYER SKIP_CTS_REPAIR_TIMING CLOCK_TREE_SDC_FILE CORNERS \
-                 SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SCAN_ORDER_TCL SCAN_ORDER_INPUTS
+                 SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SCAN_ORDER_TCL SCAN_ORDER_INPUTS \
+                 SCAN_ORDER_OUTPUTS SCAN_ORDER_CHAINS
 GRT_VARIABLES := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL FASTROUTE_TCL GLOBAL_ROUTE_ARGS \
                  MIN_CLK_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
                  MAX_REPAIR_ANTENNAS_ITER_GRT
@@ -87,7 +88,8 @@ stage_files = $(sort $(wildcard $(foreach variable,$($(1)_VARIABLES),$($(variabl
 LATE_FILES := $(foreach stage,$(LATE_STAGES),$(call stage_files,$(stage)))
 
 SYNTH_INPUTS := $(abspath $(VERILOG_FILES)) $(SDC_FILE) $(TOOLS)/synth.tcl $(LEVEL_CONFIG)
-LAYOUT_INPUTS := $(LEVEL_CONFIG) $(filter-out $(LATE_FILES),$(wildcard $(dir $(LEVEL_CONFIG))*.tcl)) \
+LAYOUT_INPUTS := $(LEVEL_CONFIG) $(filter-out $(LATE_FILES),$(wildcard $(dir $(LEVEL_CONFIG))*.tcl \
+                   $(PROJECT_ROOT)/flow/common/*.tcl)) \
                  $(SDC_FILE) $(SHIFT_SDC_FILE) $(TOOLS)/hooks/pnr_settings.tcl
 
 $(BUILD)/%.digest: FORCE
