@@ -142,6 +142,7 @@ handoff: handoff-views
 	  --chains eq_tile:scan_up_in:scan_up_out --chains eq_tile:scan_dn_in:scan_dn_out \
 	  --chains belitung_eq:scan_in:scan_out \
 	  --scan-check eq_tile:scan-shift-tile --scan-check belitung_eq:scan-shift-top \
+	  --spares eq_tile:20 --spares belitung_eq:25 \
 	  $(foreach check,flat-timing skew scan-shift-tile scan-shift-top x-check,--check $(check))
 
 handoff-commit:

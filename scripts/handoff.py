@@ -27,7 +27,8 @@ MANIFEST_COLUMNS = ["path", "bytes", "sha256"]
 WORK = ".work"
 
 # What the checkout keeps of the package; netlists, GDS and parasitics stand in the manifest only
-COMMITTED = [r"views/[^/]+\.(lef|lib)", r"pins/pins\.csv", r"scan/[^/]+(?<!_flat)\.csv", r"signoff/[^/]+\.txt"]
+COMMITTED = [r"views/[^/]+\.(lef|lib)", r"pins/pins\.csv", r"scan/[^/]+(?<!_flat)\.csv", r"signoff/[^/]+\.txt",
+             r"spares/[^/]+\.csv"]
 
 # Main figures of a sign-off report, in the order of the excerpt
 FIGURES = ["setup_slack_ns", "hold_slack_ns", "setup_slack_func_SS_ns", "hold_slack_func_FF_ns",
@@ -664,6 +665,28 @@ def differences(manifest, folder):
     return found, len(listed)
 
 
+# Spare cells: instance, kind, place, clock and chain position of each
+
+def spare_maps(args, definitions):
+    clusters = dict((level, values[0]) for level, values in pairs(args.spares, "spares").items())
+    chains = pairs(args.chains, "chains")
+    for number, level in enumerate(args.level):
+        if level not in clusters:
+            raise HandoffError(f"no spare cluster count for {level} (--spares {level}:N)")
+        netlists = [args.out / name / f"{name}.v" for name in args.level[:number + 1]]
+        command = [sys.executable, str(ROOT / "scripts" / "spare_map.py"), "--def", str(definitions[level]),
+                   "--top", level, "--clusters", clusters[level], "--out", str(args.out / "spares" / f"{level}.csv")]
+        for netlist in netlists:
+            command += ["--netlist", str(netlist)]
+        for chain in chains.get(level, []):
+            command += ["--chains", chain]
+        (args.out / "spares").mkdir(parents=True, exist_ok=True)
+        result = subprocess.run(command, capture_output=True, text=True)
+        if result.returncode != 0:
+            raise HandoffError(f"spare map of {level} failed: {(result.stdout + result.stderr).strip()}")
+        print(result.stdout.strip())
+
+
 # Commands
 
 def package(args):
@@ -682,6 +705,7 @@ def package(args):
         physical_netlist(args, level, definitions[level], lefs)
     pin_table(args, definitions)
     scan_description(args)
+    spare_maps(args, definitions)
     results(args, reports)
 
     shutil.rmtree(args.out / WORK)
@@ -693,7 +717,7 @@ def commit(args):
     if found:
         raise HandoffError(f"{args.out} no longer matches its manifest ({found[0]}); run make handoff again")
     target = args.into
-    for name in ["views", "pins", "scan", "signoff"]:
+    for name in ["views", "pins", "scan", "signoff", "spares"]:
         if (target / name).is_dir():
             shutil.rmtree(target / name)
     selected = [name for name in package_files(args.out) if any(re.fullmatch(rule, name) for rule in COMMITTED)]
@@ -746,6 +770,8 @@ def main():
     whole.add_argument("--scan-check", action="append", required=True, metavar="LEVEL:NAME",
                        help="the scan shift check of each level, in the checks folder")
     whole.add_argument("--check", action="append", required=True, help="own checks whose summaries go along")
+    whole.add_argument("--spares", action="append", required=True, metavar="LEVEL:CLUSTERS",
+                       help="spare clusters that each level holds, for its spare-cell map")
     whole.add_argument("--openroad", default="openroad")
     whole.add_argument("--threads", type=int, default=4)
 

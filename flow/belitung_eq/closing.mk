@@ -19,6 +19,8 @@ export CLOCK_TREE_SDC_FILE = $(BELITUNG_ROOT)/constraints/belitung_eq.func.sdc
 # cross a skew. The eight column chains pass through the tiles and keep their order.
 export SCAN_ORDER_TCL = $(BELITUNG_ROOT)/flow/common/scan_order.tcl
 export SCAN_ORDER_INPUTS = scan_in*
+export SCAN_ORDER_OUTPUTS = scan_out*
+export SCAN_ORDER_CHAINS = 2
 
 # Hold is repaired to 5 ps at FF, the closure's margin at each level
 export HOLD_SLACK_MARGIN = 5

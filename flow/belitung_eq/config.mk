@@ -62,6 +62,16 @@ export SCAN_OUTPUTS = scan_out
 export SYNCHRONIZER_INSTANCES = u_control.u_*_sync.*
 export POST_FLOORPLAN_TCL = $(BELITUNG_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BELITUNG_FLOW)/scan_stitch.tcl
+
+# Spare cells for fixes in metal alone, 25 clusters of 12 cells added before the stitch: 12 on a
+# 4 x 3 grid over the strip under the tile columns, and 13 where the control logic sits. Each
+# region is given as the pattern of its cells, its number of clusters and the clocks that its
+# spare flops take in turn. The register file runs on cfg_clk.
+export SPARE_CELLS_TCL = $(BELITUNG_ROOT)/flow/common/spare_cells.tcl
+export SPARE_GRID = 4 3
+export SPARE_GRID_BELOW = eq_tile
+export SPARE_CLOCK = clk
+export SPARE_REGIONS = u_control.*:6:clk/cfg_clk u_control.u_reg_file.*:4:cfg_clk u_scheduler.*:3:clk
 export EQUIVALENCE_CLOCKS = clk cfg_clk
 
 # Power grid

@@ -58,6 +58,22 @@ proc join_output {port net} {
   }
 }
 
+# First placement, with the pins fixed and without timing, so that the chains of the top's own
+# flops and the spare cells can go by location
+set first_flop ""
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+    set first_flop $inst
+    break
+  }
+}
+if {$first_flop ne "" && [$first_flop getPlacementStatus] eq "NONE"} {
+  global_placement -density $::env(PLACE_DENSITY)
+}
+
+# Spare cells, whose flops join the chains of their clocks below
+source $::env(SPARE_CELLS_TCL)
+
 # Column chains
 # Chain i of column c enters at scan_in[4c+i], runs up through scan_up of the four tiles, turns in
 # the north channel from scan_up_out to scan_dn_in of row 3, runs down through scan_dn and leaves

@@ -13,7 +13,7 @@ proc scan_flop {inst} {
   expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"}
 }
 
-# The next stop of a chain after a net: a scan input pin or the output port, reached directly or
+# The next stop of a chain after a net: a scan input pin or a scan output port, reached directly or
 # through the buffers and inverters that placement put on the net, and the pin on this net through
 # which it is reached. The new order joins each scan input to the previous flop's output directly,
 # so the sense of a shift step may change; the scan description is traced from the final netlist.
@@ -29,7 +29,7 @@ proc chain_next {net} {
         }
       }
       foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match $::env(SCAN_ORDER_OUTPUTS) [$bterm getName]]} {
           return [list port $bterm [expr {$entry eq "" ? $bterm : $entry}]]
         }
       }
@@ -64,7 +64,7 @@ foreach bterm [$block getBTerms] {
   while {$kind eq "flop"} {
     set inst [$stop getInst]
     if {$inst in $flops} {
-      utl::error FLW 960 "Scan order: the chain from [$bterm getName] loops at [$inst getName]"
+      utl::error FLW 965 "Scan order: the chain from [$bterm getName] loops at [$inst getName]"
     }
     lappend flops $inst
     set net [[$inst findITerm QN] getNet]
@@ -105,6 +105,11 @@ foreach bterm [$block getBTerms] {
   $tail connect $net
   incr reordered
 }
+# Every chain of scan flops alone must have been found, or the walk missed one
+if {$reordered != $::env(SCAN_ORDER_CHAINS)} {
+  utl::error FLW 967 "Scan order: $reordered chains of scan flops alone found, $::env(SCAN_ORDER_CHAINS) expected"
+}
+
 # Buffers and inverters that served only the old order
 set removed 0
 set changed 1
@@ -127,4 +132,4 @@ while {$changed} {
   }
 }
 
-utl::info FLW 961 "Scan order: $reordered chains by clock leaf, joins between clock nets $joins_before -> $joins_after, $removed buffers and inverters left without loads removed"
+utl::info FLW 966 "Scan order: $reordered chains by clock leaf, joins between clock nets $joins_before -> $joins_after, $removed buffers and inverters left without loads removed"

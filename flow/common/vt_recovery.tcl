@@ -318,6 +318,8 @@ foreach inst [$block getInsts] {
     set reason physical
   } elseif {[$inst isDoNotTouch]} {
     set reason "dont_touch"
+  } elseif {[string match spare_* $name]} {
+    set reason "spare"
   } else {
     foreach pattern $vt_kept_names {
       if {[string match $pattern $name]} {

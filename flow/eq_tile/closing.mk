@@ -17,6 +17,8 @@ export CLOCK_TREE_SDC_FILE = $(PROJECT)/constraints/eq_tile.func.sdc
 # Scan chains reordered by clock leaf, so that shift paths rarely cross a skew
 export SCAN_ORDER_TCL = $(PROJECT)/flow/common/scan_order.tcl
 export SCAN_ORDER_INPUTS = scan_*_in*
+export SCAN_ORDER_OUTPUTS = scan_*_out*
+export SCAN_ORDER_CHAINS = 8
 
 # Timing repair at both corners
 # Hold inside a tile reads 4 to 6 ps worse in flat timing than alone, so it is padded by 6 ps.

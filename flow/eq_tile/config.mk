@@ -58,6 +58,12 @@ export SCAN_CHAINS_DOWN = scan_dn_in:scan_dn_out
 export SCAN_ENABLE = scan_en
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/scan_stitch.tcl
 
+# Spare cells for fixes in metal alone: 20 clusters of 12 cells (1% of the placed cells) on a
+# 5 x 4 grid over the core, added before the stitch so that their flops stand in the chains
+export SPARE_CELLS_TCL = $(PROJECT)/flow/common/spare_cells.tcl
+export SPARE_GRID = 5 4
+export SPARE_CLOCK = clk
+
 # Power grid
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TILE_FLOW)/pins.tcl

@@ -25,17 +25,24 @@ proc pin_x {bterm} {
 }
 
 # Scan flops are the cells with a scan input and enable
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
-    lappend scan_flops $inst
+proc find_scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+      lappend flops $inst
+    }
   }
+  return $flops
 }
 
 # First placement, with the pins fixed and without timing, unless one was made already
-if {[[lindex $scan_flops 0] getPlacementStatus] eq "NONE"} {
+if {[[lindex [find_scan_flops] 0] getPlacementStatus] eq "NONE"} {
   global_placement -density $::env(PLACE_DENSITY)
 }
+
+# Spare cells, whose flops join the chains like the others
+source $::env(SPARE_CELLS_TCL)
+set scan_flops [find_scan_flops]
 
 # Chains as {x input output direction}, ordered by x of their south pin
 set chains {}
