@@ -73,6 +73,14 @@ x-check:
 	  --request-data cfg_wdata --reset-cycles 40 --cycles 600 \
 	  --watch $(CHECK_ROOT)/scripts/x_check.signals --out $(CHECK_OUT)/x-check
 
+# Hold buffers and delay cells of each routed level by the kind of path they pad, read from the
+# routed database, which laypnr alone reads
+hold-classes:
+	$(foreach level,eq_tile belitung_eq,HOLD_ODB=$(CHECK_BUILD)/$(level)/results/asap7/$(level)/base/6_final.odb \
+	  HOLD_JSON=$(CHECK_BUILD)/$(level)/hold.json laypnr -no_init -exit $(CHECK_ROOT)/scripts/hold_classes.tcl \
+	  > $(CHECK_BUILD)/$(level)/hold.log 2>&1 || { tail -5 $(CHECK_BUILD)/$(level)/hold.log; exit 1; }; \
+	  grep '^hold:' $(CHECK_BUILD)/$(level)/hold.log;)
+
 # Commands for the tests of the scripts
 timer-command:
 	@echo '$(CHECK_TIMER)'
@@ -80,4 +88,4 @@ timer-command:
 simulator-command:
 	@echo '$(CHECK_SIMULATOR)'
 
-.PHONY: flat-timing skew scan-shift scan-shift-tile scan-shift-top x-check timer-command simulator-command
+.PHONY: flat-timing skew scan-shift scan-shift-tile scan-shift-top x-check hold-classes timer-command simulator-command
