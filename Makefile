@@ -15,7 +15,7 @@ FLOW := $(MAKE) --no-print-directory -f tools/flow.mk NUM_CORES=$(NUM_CORES)
 
 .PHONY: ci model flow-tests bench design-checks tile-place tile-equivalence tile-early tile-check \
         tile-views top-synth top-place top-route top-views top-early top-check vt-share bump-sources signoff clean \
-        handoff-views handoff handoff-commit handoff-compare
+        handoff-views handoff handoff-commit handoff-compare footprint goals
 
 ci: model flow-tests design-checks tile-place tile-equivalence tile-check tile-early top-early vt-share
 
@@ -109,7 +109,18 @@ signoff: top-route top-views bump-sources handoff-views
 	$(FLOW) LEVEL=eq_tile check-floorplan || status=1; \
 	$(TOP_FLOW) check-top-floorplan || status=1; \
 	$(TOP_FLOW) check-top-routed || status=1; \
+	$(MAKE) --no-print-directory goals || status=1; \
 	exit $$status
+
+# Release 2.0's goals that sign-off gives no figure for: hold cells of each level, placed cells of
+# the block without spares, leakage of each level's own cells from sign-off's power report, and
+# flat setup from the flat check. It reads what make signoff left.
+goals:
+	$(MAKE) --no-print-directory -f tools/checks.mk hold-classes
+	python3 scripts/goals.py $(foreach level,$(HANDOFF_LEVELS),--hold $(level)=build/$(level)/hold.json \
+	  --def $(level)=build/$(level)/results/asap7/$(level)/base/6_final.def \
+	  --power $(level)=build/signoff/$(level)/power/instances.tsv) \
+	  --flat build/checks/flat-timing/classes.json
 
 # Hand-off package for chip integration, from the signed-off build of both levels; the layout and
 # sign-off are never run again here. The views are copied with a neutral first line, so that the
@@ -149,6 +160,14 @@ handoff-commit:
 	$(HANDOFF) commit --into handoff
 
 MANIFEST ?= handoff/manifest.csv
+
+# The footprint against release 1.2's: the abstracts' SIZE and PIN sections and the pin table of
+# the package in build/handoff, which chip integration keeps
+FOOTPRINT_BASE ?= handoff/eco1
+
+footprint:
+	python3 scripts/footprint.py $(foreach level,$(HANDOFF_LEVELS),--lef $(FOOTPRINT_BASE)/views/$(level).lef=build/handoff/views/$(level).lef) \
+	  --pins $(FOOTPRINT_BASE)/pins/pins.csv=build/handoff/pins/pins.csv
 
 handoff-compare:
 	$(HANDOFF) compare --manifest $(MANIFEST)
