@@ -205,17 +205,17 @@ pictures: $(PICTURE_CELL_LEFS) $(PICTURE_RAM_LEFS) $(PICTURE_TILE_LEF) $(TOP_DEF
 	  $(foreach lef,$(PICTURE_RAM_LEFS),--macro-lef $(lef)) $(TOP_CAPACITY) \
 	  --title "BELITUNG_EQ GLOBAL-ROUTE CONGESTION" --out $(PICTURES)/top_congestion.png
 	python3 flow/pictures/mark.py --generator "make pictures (flow/pictures)" \
-	  $(addprefix $(PICTURES)/,top.png top_small.png strip.png top_clock.png top_congestion.png tile_density.png tile_clock.png)
+	  $(addprefix $(PICTURES)/,top.png top_small.png strip.png top_clock.png top_spares.png top_congestion.png tile_density.png tile_clock.png)
 
 # The pictures of a run record, at 128 colours, and the README's small picture
 run-pictures: pictures
 	$(if $(RUN),,$(error make run-pictures needs the run, for example RUN=009))
 	mkdir -p runs/$(RUN)
-	$(foreach picture,top strip top_congestion top_clock tile_density tile_clock,\
+	$(foreach picture,top strip top_congestion top_clock top_spares tile_density tile_clock,\
 	  convert $(PICTURES)/$(picture).png -colors 128 PNG8:runs/$(RUN)/$(picture).png;)
 	convert $(PICTURES)/top_small.png -colors 64 PNG8:runs/top_layout.png
 	python3 flow/pictures/mark.py --generator "make run-pictures RUN=$(RUN) (flow/pictures)" \
-	  runs/top_layout.png $(foreach picture,top strip top_congestion top_clock tile_density tile_clock,runs/$(RUN)/$(picture).png)
+	  runs/top_layout.png $(foreach picture,top strip top_congestion top_clock top_spares tile_density tile_clock,runs/$(RUN)/$(picture).png)
 
 .PHONY: pictures run-pictures
 

@@ -154,3 +154,51 @@ foreach pair [lsort -real -index 1 $port_heights] anchor {"top left" "bottom lef
 add_label -position [list [expr {$die_width / 2}] $title_y] -size 16 -color white \
   "Clock tree of belitung_eq: clk trunk yellow, clk leaves red, cfg_clk cyan (nets, buffers and clock gates)"
 save_image -resolution $resolution -area [list -4 -4 [expr {$die_width + 4}] [expr {$die_height + 16}]] $out/top_clock.png
+
+# Control area of the strip with its spare clusters
+gui::clear_highlights -1
+gui::clear_labels
+foreach {layer color} $layer_colors {
+  gui::set_display_controls "Layers/$layer" color $color
+}
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {[string match u_control.* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend xs [expr {$x / $dbu}]
+    lappend ys [expr {$y / $dbu}]
+  }
+}
+if {[llength $xs] < 100} {
+  error "found [llength $xs] cells of u_control"
+}
+set xs [lsort -real $xs]
+set ys [lsort -real $ys]
+set low [expr {[llength $xs] / 20}]
+set high [expr {[llength $xs] - 1 - $low}]
+set area [list [expr {[lindex $xs $low] - 6}] [expr {[lindex $ys $low] - 6}] \
+               [expr {[lindex $xs $high] + 6}] [expr {[lindex $ys $high] + 10}]]
+lassign $area area_x0 area_y0 area_x1 area_y1
+
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(c\d+)_} [$inst getName] -> cluster]} {
+    continue
+  }
+  gui::highlight_inst [$inst getName] 2
+  lassign [microns [$inst getBBox]] x0 y0 x1 y1
+  if {$x0 >= $area_x0 && $x1 <= $area_x1 && $y0 >= $area_y0 && $y1 <= $area_y1} {
+    dict lappend clusters $cluster [list $x0 $y1]
+  }
+}
+if {![dict size $clusters]} {
+  error "no spare cluster in the control area"
+}
+dict for {cluster corners} $clusters {
+  lassign [lindex [lsort -real -index 1 -decreasing $corners] 0] x y
+  add_label -position [list $x [expr {$y + 0.8}]] -anchor "bottom left" -size 14 -color white "spare $cluster"
+}
+add_label -position [list [expr {($area_x0 + $area_x1) / 2}] [expr {$area_y1 - 2}]] -size 16 -color white \
+  "Control area of belitung_eq's strip: [dict size $clusters] spare clusters in cyan (12 cells and a tie each)"
+save_image -width 2000 -area $area $out/top_spares.png
