@@ -11,7 +11,8 @@ floorplan once the top had been routed, when its global route could not be
 brought to zero overflow. E1 to E5 come from the review of ECO 1, which
 drops commits once an overflow has left no stored block to start, and from
 its first tests. E1 is a fault that the change does not remove, and the others
-changed its documents. The last column names the runs that now cover each
+changed its documents. G1 to G10 come from the review of the layout plan of
+release 2.0 (spare cells, the causes of hold padding and leakage recovery). The last column names the runs that now cover each
 case, or says what stays uncovered.
 
 .. list-table::
@@ -225,6 +226,83 @@ case, or says what stays uncovered.
        the model follows them.
      - Bench run ``overflow``, which found it (the acknowledge edge of that
        commit, exact to one ``clk`` cycle), and the model's tests.
+
+   * - G1
+     - serious
+     - The ADC capture registers clocked one buffer early, about 35 ps at SS,
+       could leave the sign-off bound of 30 ps between port registers and the
+       mean arrival at SS.
+     - It happened: fed one buffer above, 118 of 579 port registers stood up
+       to 57 ps before the mean at SS (bound 50 ps). The capture registers now
+       take copies of their own leaf buffers fed from the same net.
+     - Sign-off of the top, port skew at SS, TT and FF (run 016 and the
+       release run).
+   * - G2
+     - minor
+     - Early capture registers launch early into the feeder, so hold padding
+       could move to their loads.
+     - Hold of every path is timed and repaired at both corners after the
+       move. The paths from the capture registers need no padding class of
+       their own.
+     - Hold classes of run 016 (no class behind the capture registers), flat
+       hold at FF.
+   * - G3
+     - minor
+     - Early SRAM and ADC sinks add to the skew between the top's registers and
+       the tiles' and could break the block's 100 ps.
+     - The flat skew check counts every register of both levels at SS and FF.
+     - Own skew check (run 016 and the release run).
+   * - G4
+     - minor
+     - The skew bound of 15 ps takes away the useful skew that setup had, and
+       flat setup was only +27.5 ps.
+     - The worst flat path lies inside a tile, whose tree is unchanged, and the
+       threshold swaps keep 30 ps in each level's flow.
+     - Flat timing at SS (run 016 and the release run), goal of +20 ps in
+       scripts/goals.py.
+   * - G5
+     - minor
+     - Threshold swaps judged at each level could take flat setup below
+       +20 ps, since flat reads a few ps worse.
+     - The swaps keep 30 ps in each level's flow, and the flat check must still
+       give +20 ps, a goal of make signoff.
+     - scripts/goals.py on the flat check (run 016 and the release run).
+   * - G6
+     - minor
+     - A ``cfg_clk`` spare flop in a ``clk`` chain shifts across the two trees.
+     - The top stitches every scan flop into the chain of its own clock
+       (chain 8 ``clk``, chain 9 ``cfg_clk``), spares included. ECO 1's two
+       flops were on ``clk``, and the control area holds three ``clk`` and
+       seven ``cfg_clk`` spare flops.
+     - Scan shift simulation of every chain, crossings check of sign-off.
+   * - G7
+     - minor
+     - One tie cell drives the 29 tied inputs of a cluster, and the tie net is
+       dont_touch, so a fanout limit could fail.
+     - None needed: neither the libraries nor the SDC set a fanout limit that a
+       tie breaks, and a tie output is static.
+     - Sign-off's electrical check (run 016).
+   * - G8
+     - minor
+     - The tile's budgets were first taken from tile pairs only, and from the
+       trees of release 1.2.
+     - The budgets were derived again on the new trees, and the flat check
+       judges the strip crossings of row 0 as classes of their own.
+     - Flat timing classes strip_to_tile.row0 and tile_to_strip.row0 at SS and
+       FF (run 016 and the release run).
+   * - G9
+     - minor
+     - Counts in the plan were off: a cluster is 13 cells with its tie, the
+       ADC bus has 433 capture registers, and the chains grow by the spare
+       flops.
+     - The specification gives 12 cells and a tie, 433 registers and the new
+       chain lengths.
+     - Cell census and the floorplan and scan check of CI.
+   * - G10
+     - minor
+     - Figures through the SRAMs rest on a typical-only view.
+     - They are marked as estimates in the specification.
+     - None beyond the 10% derate of sign-off.
 
 These parts were worked through and held: the throughput of 23.27 triples per
 cycle, at most 11 feeder writes per cycle on distinct banks, the feeder read

@@ -547,9 +547,25 @@ follows.
    * - Margin
      - 10 ps
 
-Each tile input has about 80 ps of delay from pin to flop, which holds the
-upward crossings at the fast corner against the arrival difference between
-rows.
+The top's tree builder may spend at most 15 ps of skew. It spends what it is
+allowed on setup, and every picosecond of that returns as hold padding at the
+fast corner, so the bound is kept well inside the 30 ps that the top may take.
+Two groups of sinks join the tree after it is built. Each SRAM clock pin gets
+its own copy of the nearest register leaf buffer, fed from the net one buffer
+above that leaf, so the SRAM is clocked about a buffer delay before the
+registers that drive it. An SRAM asks 50 ps of hold at every corner and gives
+its read data 218 ps after its edge (typical-only view, so these are
+estimates), so the early edge removes the hold padding on its inputs and its
+read data still arrive long after the next registers' hold. The capture
+registers of the ADC bus, which arrives with no minimum delay after the mean
+edge, move to copies of their leaf buffers fed from the same net, which carry
+their load alone and clock them a little earlier. Fed one buffer above, they
+stood 57 ps before the mean at SS, over sign-off's bound of 50 ps for port
+registers (run 016).
+
+A tile's input path is a buffer and a short wire, and its output path the
+register, an inverter and a buffer. The tile's port budgets for hold are
+derived from the top's trees in Timing budgets.
 
 Resets
 ------
@@ -613,6 +629,17 @@ Chains 8 and 9 hold the top's own flops. ``scan_en`` and ``clk`` come up the
 column channel unregistered. The column chains are fixed by the floorplan, so
 the top's RTL connects them, and layout only swaps in the scan flops and
 stitches each tile's segments and chains 8 and 9 by location.
+
+Once the clock tree is built, each chain that holds only scan flops (the
+tile's eight segments and chains 8 and 9) is reordered by clock leaf. Its flops
+are grouped by the clock net at their clock pin, the groups keep the order in
+which the location order first reached them, and the flops keep their order
+inside a group. A shift step inside a group sees no skew, so only the steps
+between groups need hold padding. In the tile the steps between clock nets fall
+from 2,055 to 281 (run 016). The chain ports and the chains' members do not
+change. Each step joins a flop's output straight to the next scan input, so the
+inversion of a chain can differ from the location order, and the scan
+description is traced from the final netlist.
 
 
 Floorplan
@@ -762,6 +789,138 @@ Layers and cells
 Tiles route on M2 to M6 and the top on M2 to M7. M8 and M9 carry power only.
 SLVT cells are at most 32% of the cells in each partition, and LVT is free. The
 SRAMs carry a 10% derate because their views are typical-only.
+
+
+Layout
+======
+
+Hold padding
+------------
+
+Release 1.1 carried 2,867 hold buffers and delay cells in the tile and 3,328 at
+the top. Each chain of them was followed to its driver and its loads
+(scripts/hold_classes.tcl), and the paths of each class were read at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cause
+     - Fix
+   * - every class
+     - The place-and-route tool's hold repair also pads ends that meet the hold
+       margin narrowly, to keep slack in hand. At the top's global route 20
+       ends missed hold and 1,573 cells went in.
+     - Hold repair pads only the ends that miss the margin (tools/README.rst).
+   * - scan inputs
+     - Chains were stitched by location before the tree existed, so most shift
+       steps crossed from one clock leaf or clock gate to another.
+     - Chains reordered by clock leaf after the tree (Scan).
+   * - top, every class
+     - The top's tree was allowed 50 ps of skew and spent it on setup.
+     - Skew bound of 15 ps (Clocks).
+   * - SRAM inputs
+     - The SRAMs were clocked with or after the registers that drive them,
+       against 50 ps of hold.
+     - SRAMs clocked one buffer early (Clocks).
+   * - ADC inputs
+     - The bus arrives with no minimum delay after the mean edge, and its
+       capture registers sat at or after the mean.
+     - Capture registers on lightly loaded copies of their leaves (Clocks).
+       Most inputs keep one delay cell.
+   * - tile ports
+     - The tile's minimum budgets assumed 30 ps between the port registers of
+       two tiles, wider than the top's trees make it.
+     - Budgets derived again from the top's trees (Timing budgets).
+
+The margins stay. Hold is repaired to 8 ps at FF in the tile, whose sign-off
+reads it 1.5 ps worse than the flow, and 5 ps at the top, so that sign-off and
+the flat check each read at least 5 ps. Flat timing counts
+the top's port budgets from the mean clock arrival over every register, the
+tiles' included, which lies before the top's own mean, and it read the ADC
+input paths up to 12 ps worse than the top alone (run 016). The top's layout
+therefore repairs the ADC inputs against a minimum input delay of -15 ps in its
+own stage constraints. Sign-off, the timing models and the flat check read the
+specification's budget of 0 from the SDC.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made in metal alone.
+The set follows from what a change needs. ECO 1 of release 1.2 took 13 cells of
+8 kinds: 2 scan flops (SDFHx1), 2 NAND3, 2 NOR3, 2 inverters, 2 AND2, an OR2, an
+AO22 and an AO31, of which 11 sat in the strip's control area and 2 by the
+scheduler. A set of NAND2, NOR2 and inverters alone would take about twice the
+cells for the same functions, so the spares are three- and four-input gates and
+AO and OA cells beside the simple ones. One cluster holds 12 LVT cells and a tie
+cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - SDFHx1 (scan flop)
+     - 1
+   * - NAND3x1, NOR3x1, AND4x1
+     - 1 each
+   * - AO22x1, AO31x2, OA21x2
+     - 1 each
+   * - AND2x2, OR2x2, BUFx2
+     - 1 each
+   * - INVx1
+     - 2
+   * - TIELOx1, which ties every gate input and the flop's D
+     - 1
+
+Two clusters carry a change of ECO 1's size with room (2 flops, 2 NAND3, 2 NOR3,
+4 inverters, 2 AND2, 2 OR2, 2 AO22 and 2 AO31). Spares take about 1% of each
+level's placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Where
+     - Flop clocks
+   * - Tile
+     - 20 (240 cells and 20 ties)
+     - a 5 x 4 grid over the core
+     - ``clk``
+   * - Top
+     - 25 (300 cells and 25 ties)
+     - 12 on a 4 x 3 grid over the strip, 6 in the control unit, 4 in the
+       register file and 3 in the slot scheduler
+     - ``cfg_clk`` in the register file, ``clk`` and ``cfg_clk`` in turn in
+       the control unit, ``clk`` elsewhere
+
+A unit's region is the box of the middle 90% of its cells after the first
+placement, found by the units' instance names. The spares are added after the
+first global placement, snapped to free sites of the rows and fixed there,
+before the scan chains are stitched. Gate outputs stay open, and the gates, the
+tie cells and the tie nets are dont_touch. A spare flop takes its clock from the
+port's net, so the tree builder gives it a leaf, and the scan enable from the
+start. Spare flops stand in the scan chains (each in a chain of its own clock),
+so that a flop taken into use keeps its scan connection and the chain
+description does not change. The tile's chains grow by 20 flops and the top's
+chains 8 and 9 by 18 and 7. The equivalence proof leaves out a spare flop only
+while it is unused (D tied and its output feeding scan inputs alone), and a
+flop taken into use is compared. The hand-off package has a map of every spare's
+instance, kind, place, clock and chain position.
+
+Threshold voltages
+------------------
+
+Most of each level's leakage sat in the LVT scan flops (2.7 nW each at TT) and
+the SLVT cells (4.6 nW), while RVT cells leak about a tenth of LVT. On the
+routed and extracted layout, before the last timing repair, each level swaps
+cells to a higher threshold of the same footprint (SLVT to RVT or LVT, LVT to
+RVT, flops included), in order of setup slack (flow/common/vt_recovery.tcl). A
+swap is kept only while the setup slack through the cell stays at least 30 ps
+in the flow's own timing, hold through it keeps the flow's margin and no slew
+passes 90% of the cells' limit of 320 ps or a load limit. Clock tree cells, clock gates, ties and spare cells keep
+their threshold. The same footprint needs no new routing.
 
 
 Timing budgets

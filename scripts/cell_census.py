@@ -14,7 +14,7 @@ KINDS = [
     ("macro", lambda name, master: master.startswith(("eq_tile", "fakeregfile"))),
     ("physical", lambda name, master: master.startswith(("TAPCELL", "FILLER", "DECAP"))),
     ("tie", lambda name, master: master.startswith("TIE")),
-    ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|clkinv|ram_clock_buff|root_buf)", name)),
+    ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|clkinv|ram_clock_buff|adc_clock_buff|root_buf)", name)),
     ("hold buffer", lambda name, master: re.fullmatch(r"hold\d+", name)),
     ("port buffer", lambda name, master: re.match(r"(input|output)\d+$", name)),
     ("slew, load and length", lambda name, master: re.match(r"(load_slew|wire|max_length|max_cap|fanout)\d+", name)),

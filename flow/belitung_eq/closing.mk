@@ -29,6 +29,9 @@ export HOLD_SLACK_MARGIN = 5
 # swapped cell
 export VT_RECOVERY_TCL = $(BELITUNG_ROOT)/flow/common/vt_recovery.tcl
 export VT_RECOVERY_SETUP_MARGIN = 30
+# Slew limit while swapping, 90% of the 320 ps that the kit's cells allow
+export VT_RECOVERY_SLEW_LIMIT = 288
+export VT_CELL_SLEW_LIMIT = 320
 export ECO_TCL = $(BELITUNG_FLOW)/eco.tcl
 
 # Hand-off views: the top's abstract, and a timing model at each corner, each written in a session

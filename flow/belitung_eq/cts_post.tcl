@@ -103,11 +103,13 @@ foreach item $::ram_clock_pins {
 }
 utl::info FLW 952 "Clock tree: $index SRAM clock pins on copies of the nearest of [llength $leaves] register leaves of clk, one buffer above it"
 
-# ADC capture registers on early leaves
+# ADC capture registers on leaves of their own
 # The ADC bus arrives with no minimum delay after the mean clock edge, so a capture register that
 # is clocked after the mean needs hold padding on its input, four or five cells an input in release
-# 1.1. Each leaf's capture registers move to a copy of that leaf buffer fed from the net one buffer
-# above, which clocks them about a buffer delay ahead of the mean.
+# 1.1. Each leaf's capture registers move to a copy of that leaf buffer fed from the same net, which
+# carries their load alone and clocks them a little earlier. Fed from the net one buffer above,
+# they stood 57 ps before the mean at SS, over sign-off's bound of 50 ps for port registers
+# (run 016).
 set capture [dict create]
 foreach bterm [$block getBTerms] {
   if {![string match {adc_*} [$bterm getName]]} {
@@ -139,7 +141,7 @@ dict for {leaf_name registers} $capture {
   set buffer [odb::dbInst_create $block [$driver getMaster] "adc_clock_buffer_$early"]
   set net [odb::dbNet_create $block "adc_clock_$early"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [net_above $driver]
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   set sum_x 0
   set sum_y 0
@@ -156,7 +158,7 @@ dict for {leaf_name registers} $capture {
   $buffer setPlacementStatus PLACED
   incr early
 }
-utl::info FLW 953 "Clock tree: $moved ADC capture registers moved to $early early leaf buffers"
+utl::info FLW 953 "Clock tree: $moved ADC capture registers moved to $early leaf buffers of their own"
 
 # Scan chains by clock leaf
 source $::env(SCAN_ORDER_TCL)

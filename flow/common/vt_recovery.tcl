@@ -301,6 +301,9 @@ puts [format "vt: margins, setup %.1f ps and hold %.1f ps through every swapped 
 vt_report_census before $vt_census_before
 set vt_setup_floor [expr {min($vt_setup_margin, $vt_design_setup)}]
 set vt_hold_floor [expr {min($vt_hold_margin, $vt_design_hold)}]
+# Slews are judged against 90% of the cells' limit while cells are swapped, since sign-off's
+# extraction read two swapped drivers 2% over a limit that the flow's own met (run 016)
+set_max_transition $::env(VT_RECOVERY_SLEW_LIMIT) [current_design]
 set vt_limit_floor [vt_limit_misses]
 
 # Candidates with more setup slack than the margin, most slack first
@@ -412,6 +415,7 @@ if {[llength $vt_scan_enable]} {
 # Whole design once more as the flow times it
 incr vt_undone [vt_restore_floors $vt_setup_floor $vt_hold_floor]
 lassign [vt_design_slacks] setup hold
+set_max_transition $::env(VT_CELL_SLEW_LIMIT) [current_design]
 puts [format "vt: at the end, setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps" \
   $vt_design_setup $setup $vt_design_hold $hold]
 

@@ -21,9 +21,10 @@ export SCAN_ORDER_OUTPUTS = scan_*_out*
 export SCAN_ORDER_CHAINS = 8
 
 # Timing repair at both corners
-# Hold inside a tile reads 4 to 6 ps worse in flat timing than alone, so it is padded by 6 ps.
+# Hold is padded to 8 ps at FF. Sign-off reads the tile's hold 1.5 ps worse than the flow does,
+# and with 6 ps it read 4.9 ps, under the closure's 5 ps (run 016).
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 6
+export HOLD_SLACK_MARGIN = 8
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
@@ -32,6 +33,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # which reads the tile a few ps worse than sign-off does.
 export VT_RECOVERY_TCL = $(PROJECT)/flow/common/vt_recovery.tcl
 export VT_RECOVERY_SETUP_MARGIN = 30
+# Slew limit while swapping, 90% of the 320 ps that the kit's cells allow
+export VT_RECOVERY_SLEW_LIMIT = 288
+export VT_CELL_SLEW_LIMIT = 320
 
 # ECO on the routed tile
 export ECO_TCL = $(TILE_FLOW)/eco.tcl
