@@ -22,8 +22,10 @@ export SCAN_ORDER_INPUTS = scan_in*
 export SCAN_ORDER_OUTPUTS = scan_out*
 export SCAN_ORDER_CHAINS = 2
 
-# Hold is repaired to 5 ps at FF, the closure's margin at each level
+# Hold is repaired to 5 ps at FF, the closure's margin at each level, and to 9 ps in the ECO on the
+# routed top, since sign-off read its hold 2.7 ps worse than the flow (3.4 ps against 6.1, run 016)
 export HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_SLACK_MARGIN = 9
 
 # ECO on the routed top, with threshold swaps that keep 30 ps of setup slack through every
 # swapped cell

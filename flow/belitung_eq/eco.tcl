@@ -15,14 +15,14 @@ proc routed_figures {when} {
   return [list $setup $hold $limits]
 }
 
-# Hold is held to the closure's margin here too
+# Hold is held to the ECO's margin, which allows for sign-off reading the routed top worse
 routed_figures "routed"
 
 # Leakage recovery on the extracted wires, ahead of the repairs
 source $::env(VT_RECOVERY_TCL)
 
 lassign [routed_figures "after the threshold swaps"] setup hold limits
-if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN) && $limits == 0} {
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_SLACK_MARGIN) && $limits == 0} {
   puts "eco: nothing to mend"
   return
 }
@@ -37,7 +37,7 @@ if {$limits > 0} {
 # Delay cells for hold, as in the earlier repairs
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 repair_timing -setup -setup_margin 0 -few_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
