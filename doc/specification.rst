@@ -942,10 +942,25 @@ Timing budgets
      - one cycle, about 300 ps for the 16:1 select and its register
    * - Tile crossings
      - flop to flop, one stage, setup and hold at SS and FF with the skew
-       between rows
+       between rows; the tile's port budgets below
+   * - Tile port budgets
+     - input delay 540 ps at most and 25 ps at least, output delay 485 ps at
+       most and -17 ps at least, from the tile's mean clock arrival
    * - ADC bus
-     - input delay 400 ps
+     - input delay 400 ps, minimum 0
    * - FEC bus
      - output delay 450 ps
    * - Register port
      - 4.5 ns each way on ``cfg_clk``
+
+The tile's hold budgets follow from the top's trees (run 016, flat timing with
+the derates and the credit for the shared part of the tree). The port registers
+of two adjacent tiles are at most 24 ps apart at FF and 46 ps at SS, launch
+early against capture late. A tile's earliest clock-to-output (SDFHx1, an
+inverter and the output buffer) is 49 ps at FF and 98 ps at SS, and its
+earliest input path is 17 ps at FF and 36 ps at SS against 6 to 7 ps of hold.
+The minimum input delay is the smaller of 49 - 24 and 98 - 46, so 25 ps, and
+the minimum output delay the smaller of 17 - 6 - 24 and 36 - 7 - 46, so -17 ps.
+Each side then meets its budget without padding, and a crossing between two
+tiles keeps the 10 ps of hold uncertainty after the skew, as the flat check's
+tile-to-tile classes confirm at both corners.
