@@ -5,8 +5,8 @@ belitung-eq integration notes
 belitung-eq is handed over as a hard block for one wavelength. The chip
 carries 800G on six wavelengths, so it places six instances, each between its
 own timing recovery and FEC decoder. Both neighbors sit on the block's south
-edge. The figures below come from the final layout (run 012) and its sign-off,
-and each names its run.
+edge. The figures below come from the layout of release 2.0 (run 016) and its
+release run from a clean clone (run 017), and each names its run.
 
 Views and hand-off package
 ==========================
@@ -50,6 +50,9 @@ driving cells, so that each corner keeps its own clock-to-output delays.
    * - Scan
      - ``handoff/scan/`` (ports, clock, length and flop order of each chain)
      - ``handoff/scan/``
+   * - Spare cells
+     - ``handoff/spares/eq_tile.csv`` (instance, kind, place, clock, chain)
+     - ``handoff/spares/belitung_eq.csv``
 
 The SRAM macros have typical-only views. Timing through them carries a 10%
 derate, and every figure that rests on them is an estimate.
@@ -154,19 +157,23 @@ from the pin, is:
      - Insertion delay (ps)
      - Range over the top's registers (ps)
    * - SS
-     - 351.3
-     - 338.5 to 372.7
+     - 374.1
+     - 333.3 to 401.3
    * - TT
-     - 256.1
-     - 246.1 to 272.4
+     - 272.3
+     - 241.9 to 295.6
    * - FF
-     - 202.2
-     - 192.7 to 216.0
+     - 214.0
+     - 189.5 to 236.4
 
-These come from the top's timing model sessions (run 012). The tiles'
-registers lie within the block's skew of the same mean. Over all 41,629
-registers of the block, tiles included, the flat check finds 33.8 ps of skew at
-SS and 23.2 ps at FF (run 012), against the 100 ps that the block may use. The
+These come from the top's timing model sessions (run 016). The earliest
+registers are the ADC capture registers, on leaf buffers of their own, and the
+SRAMs are clocked about a buffer delay before the registers that drive them.
+The tiles' registers lie within the block's skew of the same mean. Over all
+registers of the block, tiles included, the flat check found 73.4 ps of skew at
+SS on the layout of run 016 before its last two fixes, against the 100 ps that
+the block may use; the final layout's skew is measured by the own checks of the
+release run. The
 block has one clock pin per clock, so the chip's tree has no skew to keep
 inside the block. It must drive ``clk`` with a slew within the table of the
 timing model, and align its neighbors' clocks as the port budgets above
@@ -318,6 +325,23 @@ both levels (run 012).
 and the shift mode's timing is signed off with it held high, so it must settle
 before the first shift edge. The chip's test controller connects ``scan_in``
 and ``scan_out`` directly.
+
+Spare cells
+===========
+
+Both levels carry spare cells for fixes in metal alone: in each cluster a
+scan flop (SDFHx1), NAND3, NOR3, AND4, AO22, AO31, OA21, AND2, OR2, two
+inverters and a buffer, all LVT, with a tie cell on every input. Each tile has
+20 clusters on a grid over its core, and the top 25 in the strip, 13 of them in
+the control unit, the register file and the scheduler. Gate outputs are open,
+and gates and ties are dont_touch. The spare flops are clocked (``cfg_clk`` in
+the register file, otherwise ``clk``), take the scan enable and stand in the
+scan chains of their clocks, so a flop taken into use keeps its scan
+connection. ``handoff/spares/`` lists every spare with its instance, kind,
+place, clock and chain position. The specification (Layout, Spare cells)
+gives how the set was chosen. A fix that uses spares changes the masks from
+M1 up, and the block's netlist, parasitics and timing models must then be
+handed over again.
 
 Power
 =====

@@ -2,6 +2,79 @@
 belitung-eq releases
 =====================
 
+Release 2.0 (not yet released)
+==============================
+
+Release 2.0 is the next full-layer revision of both levels. It is not
+released: its release run (run 017, commit 023c07b) signed off the tile, and
+the top failed one check, the gate-level simulation of its final netlist with
+one random start state. Run 017 gives the cause. It changes no function against release 1.2: the five patches of ECO 1
+are in the sources as they stood (commit 5326c78), and the testbench is release
+1.2's. Die, pin shapes and pin order are those of release 1.2, and the
+abstracts' SIZE and PIN sections and the pin table are equal to release 1.2's
+(``make footprint``), so chip integration keeps its views of the footprint.
+
+What changed in the layout (specification, Layout; run 016):
+
+* Spare cells for fixes in metal alone, in clusters of 12 LVT cells and a tie:
+  20 clusters in the tile, 25 at the top, denser in the control unit, the
+  register file and the scheduler. Spare flops stand in the scan chains of
+  their clocks, so the chains are longer (handoff/scan). The package has a map
+  of every spare.
+* Hold padding fixed at its causes: scan chains reordered by clock leaf after
+  the tree, the top's tree bound at 15 ps of skew (was 50), the SRAMs clocked
+  a buffer early, the ADC capture registers on leaves of their own, the tile's
+  hold budgets derived from the top's trees, and hold repaired only where the
+  margin is missed. Hold cells fell from 2,867 to 442 in the tile and from
+  3,328 to 1,071 at the top.
+* Leakage recovered by threshold swaps on paths with setup slack, at 30 ps of
+  kept slack in each level's flow.
+* The tile's minimum port budgets are now 25 ps (inputs) and -17 ps (outputs),
+  derived from the top's trees. The top's port budgets are unchanged.
+
+The figures below are those of the work tree's sign-off (run 016, SIGNOFF PASS at both levels) and, for the tile, of run 017.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 2.0 (runs 016 and 017)
+   * - Hold buffers and delay cells
+     - at most 1,430 (tile), 1,668 (top)
+     - 442, 1,071
+   * - Placed cells of the block, spares not counted
+     - at most 207,480
+     - 197,092 (2,405 spares besides)
+   * - Leakage at TT of each level's own cells
+     - 20% below release 1.1's
+     - tile 8.522 uW (-62.9%), top 7.313 uW (-71.1%)
+   * - Setup at SS, hold at FF, both modes
+     - setup at least +20 ps, hold at least +5 ps
+     - tile +35.7 / +6.5 ps, top +38.2 / +7.7 ps
+   * - Flat timing across the hierarchy, SS and FF, both modes
+     - met in every class, setup at least +20 ps
+     - every class meets; setup +17.4 ps at the worst (under the goal, open), hold +7.7 ps at FF
+   * - Clock skew over the block
+     - at most 100 ps
+     - 73.4 ps at SS
+   * - SLVT share
+     - at most 32% per partition
+     - tile 3.8%, top 1.2%
+   * - Static IR drop
+     - tile 1.0%, top 2.0%
+     - tile 0.35%, top 1.83% (VDD)
+   * - Die
+     - at most 84,100 um\ :sup:`2`
+     - 228.312 x 368.280 um, 84,083 um\ :sup:`2`
+   * - Global route of the top
+     - no overflow
+     - 0 at the first and the last route (run 016)
+   * - Power at TT on the workload
+     - SRAMs at 3 mW each
+     - 302.4 mW (estimate, as in release 1.0)
+
+
 Release 1.2
 ===========
 

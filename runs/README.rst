@@ -217,3 +217,23 @@ outline.
      - 62.6% / 74.1%
      - 3.4% / 2.5%
      - 6,269 / 84,083
+   * - 016
+     - release 2.0 layout: scan reorder by leaf, top skew bound 15 ps, early SRAM clocks, own ADC leaves, tile budgets from the top's trees, hold repair to the margin, threshold swaps, spare cells; SIGNOFF PASS of both levels before the last hold fix
+     - tile +35.7 / 0, top +38.2 / 0
+     - tile +6.5, top +3.4 (+7.7 after the ECO margin of 9 ps, slack check alone)
+     - 0 tracks at the first and the last route
+     - 0
+     - 21,289 / 29,173 (spares included)
+     - 60.2% / 74.1%
+     - 3.8% / 1.2%
+     - 6,269 / 84,083
+   * - 017
+     - release 2.0 from a clean clone: SIGNOFF PASS of eq_tile with the release bars; belitung_eq fails the final netlist's gate-level simulation (seed 2), not released
+     - tile +35.7 / 0
+     - tile +6.5
+     - 0 tracks
+     - 0
+     - 21,289 / top's synthesis 22,737
+     -
+     -
+     - 6,269 / 84,083
