@@ -42,25 +42,25 @@ The figures below are those of the work tree's sign-off (run 016, SIGNOFF PASS a
      - Release 2.0 (runs 016 and 017)
    * - Hold buffers and delay cells
      - at most 1,430 (tile), 1,668 (top)
-     - 442, 1,071
+     - 442, 1,039 (run 017)
    * - Placed cells of the block, spares not counted
      - at most 207,480
-     - 197,092 (2,405 spares besides)
+     - 197,054 (2,405 spares besides, run 017)
    * - Leakage at TT of each level's own cells
      - 20% below release 1.1's
-     - tile 8.522 uW (-62.9%), top 7.313 uW (-71.1%)
+     - tile 8.522 uW (-62.9%), top 7.708 uW (-69.5%) (run 017)
    * - Setup at SS, hold at FF, both modes
      - setup at least +20 ps, hold at least +5 ps
      - tile +35.7 / +6.5 ps, top +38.2 / +7.7 ps
    * - Flat timing across the hierarchy, SS and FF, both modes
      - met in every class, setup at least +20 ps
-     - every class meets; setup +17.4 ps at the worst (under the goal, open), hold +7.7 ps at FF
+     - every class meets; setup +30.0 ps at the worst on the release clone's layout (run 017)
    * - Clock skew over the block
      - at most 100 ps
      - 73.4 ps at SS
    * - SLVT share
      - at most 32% per partition
-     - tile 3.8%, top 1.2%
+     - tile 2.1%, top 1.1%
    * - Static IR drop
      - tile 1.0%, top 2.0%
      - tile 0.35%, top 1.83% (VDD)

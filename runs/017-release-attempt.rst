@@ -47,6 +47,20 @@ What failed or was not run
   not run, since the release is not signed off. The footprint was compared on
   the views of run 016 (``make footprint``'s script): abstracts' SIZE and PIN
   sections and the pin table equal to release 1.2's.
-* The top's verdict line and the own checks (flat timing, skew, scan shift,
-  reset check, SLVT, floorplan checks, routed top check, goals) were still
-  running when this record was written; their results are not part of it.
+
+The top's verdict and the own checks of the same run, all on the clone's
+layout::
+
+    SIGNOFF FAIL belitung_eq (not signed off): 30 passed; failed: gatesim; not applicable: frozen, antenna, faults
+    flat timing: PASS
+    flat skew: PASS
+    scan shift: PASS        (tile and top)
+    x check: PASS
+    eq_tile ... SLVT 2.1% against 32%: ok;  belitung_eq ... SLVT 1.1% against 32%: ok
+    floorplan check: PASS (0 faults);  top floorplan check: PASS (0 faults)
+    routed top check: PASS (0 signal shapes over tiles, 0 of 2382 crossings not joined)
+    hold eq_tile 442 cells, at most 1,430: PASS;  hold belitung_eq 1,039 cells, at most 1,668: PASS
+    cells block 197,054 placed (8 x 21,029 + 28,822), spares 2,405, at most 207,480: PASS
+    leakage eq_tile 8.522 uW, -62.9%: PASS;  leakage belitung_eq 7.708 uW, -69.5%: PASS
+    flat setup ss +30.0 ps (func inside_tile), at least +20.0: PASS
+    goals: PASS
