@@ -73,6 +73,22 @@ x-check:
 	  --request-data cfg_wdata --reset-cycles 40 --cycles 600 \
 	  --watch $(CHECK_ROOT)/scripts/x_check.signals --out $(CHECK_OUT)/x-check
 
+# The project's bench on both routed netlists in poppy, from random start states of the top: it
+# stands in for sign-off's gate-level runs of the final netlist where those miss the bench's reset
+# edge (signoff/pending). Each run takes one core; GATE_BENCH_JOBS run side by side.
+GATE_BENCH_STARTS ?= random:2
+GATE_BENCH_JOBS ?= 6
+GATE_BENCH_SIMULATOR ?= poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 2
+
+gate-bench:
+	python3 $(CHECK_ROOT)/scripts/gate_bench.py --simulator "$(GATE_BENCH_SIMULATOR)" --top belitung_eq \
+	  --design $(CHECK_ROOT)/design.json --sources $(CHECK_ROOT)/rtl/pkg/eq_pkg.sv \
+	  --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) \
+	  --models $(CHECK_ROOT)/rtl/macros/fakeregfile_128x64.sv --models $(CHECK_ROOT)/rtl/macros/fakeregfile_64x64.sv \
+	  $(foreach model,$(CHECK_CELL_MODELS),--cell-models $(model)) \
+	  $(foreach start,$(GATE_BENCH_STARTS),--start $(start)) --jobs $(GATE_BENCH_JOBS) \
+	  --root $(CHECK_ROOT) --out $(CHECK_OUT)/gate-bench
+
 # Hold buffers and delay cells of each routed level by the kind of path they pad, read from the
 # routed database, which laypnr alone reads
 hold-classes:
@@ -88,4 +104,4 @@ timer-command:
 simulator-command:
 	@echo '$(CHECK_SIMULATOR)'
 
-.PHONY: flat-timing skew scan-shift scan-shift-tile scan-shift-top x-check hold-classes timer-command simulator-command
+.PHONY: flat-timing skew scan-shift scan-shift-tile scan-shift-top x-check gate-bench hold-classes timer-command simulator-command

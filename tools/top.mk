@@ -25,7 +25,12 @@ $(STANDIN_VIEWS) &: $(TILE_PLACED_ODB) $(PROJECT_ROOT)/constraints/eq_tile.func.
 	  $(PNR_EXE) -exit $(PROJECT_ROOT)/flow/belitung_eq/tile_standin.tcl > $(TILE_STANDIN_VIEWS)/eq_tile_$(word 1,$(subst :, ,$(corner))).log 2>&1 \
 	  || { tail -20 $(TILE_STANDIN_VIEWS)/eq_tile_$(word 1,$(subst :, ,$(corner))).log; exit 1; };)
 
-# Synthesis reads the tile's timing view as a black box
+# Synthesis reads the tile's timing view as a black box. It maps the top against the tile's own
+# views where they exist (as in every build of the whole design, which routes the tile first) and
+# against the stand-ins before that, and it is redone when the content of the views that it read
+# changes, so that the top's netlist does not depend on the order in which a build folder was filled
+SYNTH_INPUTS += $(TILE_LEF) $(TILE_SLOW_LIB)
+$(BUILD)/synth.digest: | tile-views
 $(RESULTS)/1_2_yosys.v: | tile-views
 
 # A new view of the tile starts the layout again
