@@ -104,7 +104,7 @@ signoff: top-route top-views bump-sources handoff-views
 	status=0; \
 	signoff run signoff/eq_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -f tools/checks.mk flat-timing skew scan-shift x-check || status=1; \
+	$(MAKE) --no-print-directory -k -f tools/checks.mk flat-timing skew scan-shift x-check gate-bench || status=1; \
 	python3 scripts/vt_share.py --limit 32 $(TILE_FINAL) $(TOP_FINAL) || status=1; \
 	$(FLOW) LEVEL=eq_tile check-floorplan || status=1; \
 	$(TOP_FLOW) check-top-floorplan || status=1; \
