@@ -88,7 +88,10 @@ stage_text = $(foreach variable,$($(1)_VARIABLES),$(variable)=$($(variable)))
 stage_files = $(sort $(wildcard $(foreach variable,$($(1)_VARIABLES),$($(variable)))))
 LATE_FILES := $(foreach stage,$(LATE_STAGES),$(call stage_files,$(stage)))
 
-SYNTH_INPUTS := $(abspath $(VERILOG_FILES)) $(SDC_FILE) $(TOOLS)/synth.tcl $(LEVEL_CONFIG)
+# Synthesis is also redone when the views of the blocks and macros that it reads change (at the
+# top, the tile's abstract and slow view, or their stand-ins before the tile's run has written them)
+SYNTH_INPUTS := $(abspath $(VERILOG_FILES)) $(SDC_FILE) $(TOOLS)/synth.tcl $(LEVEL_CONFIG) \
+                $(call orfs_value,ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
 LAYOUT_INPUTS := $(LEVEL_CONFIG) $(filter-out $(LATE_FILES),$(wildcard $(dir $(LEVEL_CONFIG))*.tcl \
                    $(PROJECT_ROOT)/flow/common/*.tcl)) \
                  $(SDC_FILE) $(SHIFT_SDC_FILE) $(TOOLS)/hooks/pnr_settings.tcl

@@ -28,8 +28,7 @@ $(STANDIN_VIEWS) &: $(TILE_PLACED_ODB) $(PROJECT_ROOT)/constraints/eq_tile.func.
 # Synthesis reads the tile's timing view as a black box. It maps the top against the tile's own
 # views where they exist (as in every build of the whole design, which routes the tile first) and
 # against the stand-ins before that, and it is redone when the content of the views that it read
-# changes, so that the top's netlist does not depend on the order in which a build folder was filled
-SYNTH_INPUTS += $(TILE_LEF) $(TILE_SLOW_LIB)
+# changes (SYNTH_INPUTS in flow.mk), so that the top's netlist does not depend on the order in which a build folder was filled
 $(BUILD)/synth.digest: | tile-views
 $(RESULTS)/1_2_yosys.v: | tile-views
 
