@@ -75,9 +75,10 @@ x-check:
 
 # The project's bench on both routed netlists in poppy, from random start states of the top: it
 # stands in for sign-off's gate-level runs of the final netlist where those miss the bench's reset
-# edge (signoff/pending). Each run takes one core; GATE_BENCH_JOBS run side by side.
+# edge (signoff/pending). Each run takes one core and up to half an hour (the workload, 26 minutes);
+# GATE_BENCH_JOBS run side by side.
 GATE_BENCH_STARTS ?= random:2
-GATE_BENCH_JOBS ?= 6
+GATE_BENCH_JOBS ?= 8
 GATE_BENCH_SIMULATOR ?= poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 2
 
 gate-bench:
@@ -86,7 +87,7 @@ gate-bench:
 	  --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) \
 	  --models $(CHECK_ROOT)/rtl/macros/fakeregfile_128x64.sv --models $(CHECK_ROOT)/rtl/macros/fakeregfile_64x64.sv \
 	  $(foreach model,$(CHECK_CELL_MODELS),--cell-models $(model)) \
-	  $(foreach start,$(GATE_BENCH_STARTS),--start $(start)) --jobs $(GATE_BENCH_JOBS) \
+	  $(foreach start,$(GATE_BENCH_STARTS),--start $(start)) --jobs $(GATE_BENCH_JOBS) --timeout 3600 \
 	  --root $(CHECK_ROOT) --out $(CHECK_OUT)/gate-bench
 
 # Hold buffers and delay cells of each routed level by the kind of path they pad, read from the
