@@ -89,9 +89,12 @@ stage_files = $(sort $(wildcard $(foreach variable,$($(1)_VARIABLES),$($(variabl
 LATE_FILES := $(foreach stage,$(LATE_STAGES),$(call stage_files,$(stage)))
 
 # Synthesis is also redone when the views of the blocks and macros that it reads change (at the
-# top, the tile's abstract and slow view, or their stand-ins before the tile's run has written them)
+# top, the tile's abstract and slow view, or their stand-ins before the tile's run has written them).
+# A make below this one inherits ADDITIONAL_LEFS, to which the platform adds its own again, so the
+# list is taken once a file.
+unique = $(if $(1),$(firstword $(1)) $(call unique,$(filter-out $(firstword $(1)),$(1))))
 SYNTH_INPUTS := $(abspath $(VERILOG_FILES)) $(SDC_FILE) $(TOOLS)/synth.tcl $(LEVEL_CONFIG) \
-                $(call orfs_value,ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
+                $(call unique,$(call orfs_value,ADDITIONAL_LIBS) $(ADDITIONAL_LEFS))
 LAYOUT_INPUTS := $(LEVEL_CONFIG) $(filter-out $(LATE_FILES),$(wildcard $(dir $(LEVEL_CONFIG))*.tcl \
                    $(PROJECT_ROOT)/flow/common/*.tcl)) \
                  $(SDC_FILE) $(SHIFT_SDC_FILE) $(TOOLS)/hooks/pnr_settings.tcl
