@@ -669,7 +669,7 @@ def differences(manifest, folder):
 
 def spare_maps(args, definitions):
     clusters = dict((level, values[0]) for level, values in pairs(args.spares, "spares").items())
-    chains = pairs(args.chains, "chains")
+    chains = args.chains  # already taken apart by level in main()
     for number, level in enumerate(args.level):
         if level not in clusters:
             raise HandoffError(f"no spare cluster count for {level} (--spares {level}:N)")
