@@ -237,3 +237,23 @@ outline.
      -
      -
      - 6,269 / 84,083
+   * - 018
+     - release 2.0 layout rebuilt in the work tree from an empty build folder (the clone's of run 017): gate-level failure traced to the simulator; sign-off recorded, SIGNOFF PASS of eq_tile, belitung_eq open on that item alone
+     - tile +35.7 / 0, top +37.8 / 0
+     - tile +6.5, top +8.2
+     - 0 at the first route, 2 tracks at the last
+     - 0
+     - 21,289 / 29,147 (spares included)
+     - 60.2% / 74.0%
+     - 2.1% / 1.1%
+     - 6,269 / 84,083
+   * - 019
+     - release 2.0 from a clean clone of 565f4a3: run 018's layouts byte for byte; SIGNOFF PASS of eq_tile with the release bars, belitung_eq fails only the gate-level item (signoff/pending, simulator)
+     - tile +35.7 / 0, top +37.8 / 0
+     - tile +6.5, top +8.2
+     - as run 018
+     - 0
+     - 21,289 / 29,147
+     - 60.2% / 74.0%
+     - 2.1% / 1.1%
+     - 6,269 / 84,083
