@@ -75,7 +75,8 @@ x-check:
 
 # The project's bench on both routed netlists in poppy, from random start states of the top: it
 # stands in for sign-off's gate-level runs of the final netlist where those miss the bench's reset
-# edge (signoff/pending). Each run takes one core and up to half an hour (the workload, 26 minutes);
+# edge (signoff/pending). Each run takes one core and 23 to over 60 minutes (run 018; core_reset,
+# line_rate and overflow ran past an hour beside other jobs), so each is given two hours;
 # GATE_BENCH_JOBS run side by side.
 GATE_BENCH_STARTS ?= random:2
 GATE_BENCH_JOBS ?= 8
@@ -87,7 +88,7 @@ gate-bench:
 	  --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) \
 	  --models $(CHECK_ROOT)/rtl/macros/fakeregfile_128x64.sv --models $(CHECK_ROOT)/rtl/macros/fakeregfile_64x64.sv \
 	  $(foreach model,$(CHECK_CELL_MODELS),--cell-models $(model)) \
-	  $(foreach start,$(GATE_BENCH_STARTS),--start $(start)) --jobs $(GATE_BENCH_JOBS) --timeout 3600 \
+	  $(foreach start,$(GATE_BENCH_STARTS),--start $(start)) --jobs $(GATE_BENCH_JOBS) --timeout 7200 \
 	  --root $(CHECK_ROOT) --out $(CHECK_OUT)/gate-bench
 
 # Hold buffers and delay cells of each routed level by the kind of path they pad, read from the
