@@ -179,4 +179,4 @@ options of ``gate-bench``, ``--run`` for each, ``--timeout 5400``):
 
 ::
 
-    RERUN_RESULT
+    (still running when this record was last written)
