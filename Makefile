@@ -15,7 +15,7 @@ FLOW := $(MAKE) --no-print-directory -f tools/flow.mk NUM_CORES=$(NUM_CORES)
 
 .PHONY: ci model flow-tests bench design-checks tile-place tile-equivalence tile-early tile-check \
         tile-views top-synth top-place top-route top-views top-early top-check vt-share bump-sources signoff clean \
-        handoff-views handoff handoff-commit handoff-compare footprint goals
+        handoff-views handoff handoff-commit handoff-compare footprint goals gate-bench
 
 ci: model flow-tests design-checks tile-place tile-equivalence tile-check tile-early top-early vt-share
 
@@ -111,6 +111,11 @@ signoff: top-route top-views bump-sources handoff-views
 	$(TOP_FLOW) check-top-routed || status=1; \
 	$(MAKE) --no-print-directory goals || status=1; \
 	exit $$status
+
+# The bench on both routed netlists from a random start of the top, in the four-state simulator
+# (make signoff runs it with the other own checks)
+gate-bench:
+	$(MAKE) --no-print-directory -f tools/checks.mk gate-bench
 
 # Release 2.0's goals that sign-off gives no figure for: hold cells of each level, placed cells of
 # the block without spares, leakage of each level's own cells from sign-off's power report, and
