@@ -174,9 +174,15 @@ Runs started again
 ------------------
 
 line_rate, core_reset and overflow, started again alone on the same netlists
-after the whole sign-off had ended (``scripts/gate_bench.py`` with the
+after the first three had stopped (``scripts/gate_bench.py`` with the
 options of ``gate-bench``, ``--run`` for each, ``--timeout 5400``):
 
 ::
 
-    (still running when this record was last written)
+    pass     core_reset  BENCH PASS after about 55 minutes (02:18 to 03:13)
+    running  line_rate   no error up to cycle 17,420 after 69 minutes
+    running  overflow    no error up to cycle 14,570 after 69 minutes
+
+The record was closed with two of the three still running, so the stand-in
+has passed 10 of the bench's 12 runs on this layout from ``random:2``, and
+line_rate and overflow are not decided: they count as not passed.
