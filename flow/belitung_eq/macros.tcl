@@ -84,3 +84,49 @@ for {set row 0} {$row < $::plan::rows} {incr row} {
   set bottom [expr {$::plan::tile_y0 + $row * $::plan::tile_pitch + $::plan::tile_h}]
   soft_blockage $::plan::core_lx $bottom $::plan::core_ux [expr {$bottom + $::plan::channel_y}]
 }
+
+# Pin escapes of the SRAMs: each SRAM has its pins on one edge only, all on M4, and every net to
+# them leaves through the halo beside that edge. With logic placed right at the halo, the M3
+# tracks beside the ends of the pin edge and the tracks over the macro next to it held the global
+# route's only overflow in run 018 (one track on each of two edges by F14's pin edge). A soft
+# placement blockage outside the halo of each pin edge, the height of the macro and its halo,
+# keeps global placement off those tracks and leaves them to the pin escapes. It is soft because
+# the rows' end caps stand in it, and repair buffers may still be legalized there.
+set pin_escape_depth 2.16
+proc pin_edge_blockage {inst depth} {
+  set dbu $::plan::dbu
+  set halo [expr {round(1.08 * $dbu)}]
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] + [$pin xMax] < 2 * $centre} {
+      incr west
+    } else {
+      incr east
+    }
+  }
+  if {($west > 0) == ($east > 0)} {
+    error "macros: [$inst getName] has signal pins on both edges or none ($west west, $east east)"
+  }
+  set depth [expr {round($depth * $dbu)}]
+  if {$west} {
+    set x_high [expr {[$box xMin] - $halo}]
+    set x_low [expr {$x_high - $depth}]
+  } else {
+    set x_low [expr {[$box xMax] + $halo}]
+    set x_high [expr {$x_low + $depth}]
+  }
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x_low [expr {[$box yMin] - $halo}] \
+    $x_high [expr {[$box yMax] + $halo}]]
+  $blockage setSoft
+}
+foreach ram [concat $feed_rams $dec_rams] {
+  pin_edge_blockage $ram $pin_escape_depth
+}
+puts "macros: [llength [concat $feed_rams $dec_rams]] soft pin-edge blockages of $pin_escape_depth um beside the SRAMs' halos"
