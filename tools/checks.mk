@@ -73,11 +73,11 @@ x-check:
 	  --request-data cfg_wdata --reset-cycles 40 --cycles 600 \
 	  --watch $(CHECK_ROOT)/scripts/x_check.signals --out $(CHECK_OUT)/x-check
 
-# The project's bench on both routed netlists in poppy, from random start states of the top: it
-# stands in for sign-off's gate-level runs of the final netlist where those miss the bench's reset
-# edge (signoff/pending). Each run takes one core and 23 to over 60 minutes (run 018; core_reset,
-# line_rate and overflow ran past an hour beside other jobs), so each is given two hours;
-# GATE_BENCH_JOBS run side by side.
+# The project's bench on both routed netlists in poppy, from random start states of the top. It
+# stood in for sign-off's gate-level runs of the final netlist while those missed the bench's reset
+# edge (runs 018 and 019). Each run takes one core, from 23 minutes to 1.8 hours (line_rate on run
+# 018's layout); overflow needs 64,890 cycles, about five hours, and stops at the two-hour limit
+# that each run gets. GATE_BENCH_JOBS run side by side.
 GATE_BENCH_STARTS ?= random:2
 GATE_BENCH_JOBS ?= 8
 GATE_BENCH_SIMULATOR ?= poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 2
