@@ -104,7 +104,7 @@ signoff: top-route top-views bump-sources handoff-views
 	status=0; \
 	signoff run signoff/eq_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k -f tools/checks.mk flat-timing skew scan-shift x-check gate-bench || status=1; \
+	$(MAKE) --no-print-directory -k -f tools/checks.mk flat-timing skew scan-shift x-check || status=1; \
 	python3 scripts/vt_share.py --limit 32 $(TILE_FINAL) $(TOP_FINAL) || status=1; \
 	$(FLOW) LEVEL=eq_tile check-floorplan || status=1; \
 	$(TOP_FLOW) check-top-floorplan || status=1; \
@@ -112,8 +112,10 @@ signoff: top-route top-views bump-sources handoff-views
 	$(MAKE) --no-print-directory goals || status=1; \
 	exit $$status
 
-# The bench on both routed netlists from a random start of the top, in the four-state simulator
-# (make signoff runs it with the other own checks)
+# The bench on both routed netlists from a random start of the top, in the four-state simulator.
+# It stood in for sign-off's gate-level item while that item was open (runs 018 and 019), and is
+# run alone since sign-off's own gate-level runs pass (run 020). Its overflow run needs 64,890
+# cycles, about five hours at that simulator's pace, and stops at the two-hour limit.
 gate-bench:
 	$(MAKE) --no-print-directory -f tools/checks.mk gate-bench
 

@@ -1,18 +1,18 @@
 name,figure,value
 belitung_eq,bench_triples_per_kcycle,23272
-belitung_eq,cell_area_um2,4422.67
+belitung_eq,cell_area_um2,4422.03
 belitung_eq,core_area_um2,82640.6
 belitung_eq,die_area_um2,84082.7
 belitung_eq,excepted_endpoints,2160
 belitung_eq,exceptions,18
-belitung_eq,hold_slack_ns,0.008237
+belitung_eq,hold_slack_ns,0.006577
 belitung_eq,max_delays_ns,1
 belitung_eq,period_ns,1
-belitung_eq,power_mw,302.648
-belitung_eq,setup_slack_ns,0.037827
+belitung_eq,power_mw,302.856
+belitung_eq,setup_slack_ns,0.032819
 belitung_eq,synth_cells,22737
 belitung_eq,timed_endpoints,31584
-belitung_eq,wire_length_um,503417
+belitung_eq,wire_length_um,524332
 eq_tile,bench_triples_per_kcycle,23272
 eq_tile,cell_area_um2,3537.12
 eq_tile,core_area_um2,5915.4
