@@ -2,25 +2,24 @@
 belitung-eq releases
 =====================
 
-Release 2.0 (candidate, not signed off)
-=======================================
+Release 2.0
+===========
 
-Release 2.0 is the next full-layer revision of both levels, at commit 565f4a3.
-Its release run from a clean clone (run 019) signed off the tile with the
-release bars. The top passed every check but one: sign-off's gate-level runs
-of its final netlist fail from one random start state, because the simulator
-that sign-off uses loses the bench's reset edge before the first clock edge
-and the netlist's reset then comes a cycle late (run 018 traces it). That item
-stands in signoff/pending as a simulator item, and the project's own
-gate-level bench in the four-state simulator stands in for it; only SIGNOFF
-PASS is signed off, so 2.0 is a candidate and not a release. It changes no
-function against release 1.2: the five patches of ECO 1
-are in the sources as they stood (commit 5326c78), and the testbench is release
-1.2's. Die, pin shapes and pin order are those of release 1.2, and the
-abstracts' SIZE and PIN sections and the pin table are equal to release 1.2's
-(``make footprint``), so chip integration keeps its views of the footprint.
+Release 2.0 is the next full-layer revision of both levels, at commit ea84971.
+Its release run from a clean clone (run 021) gives SIGNOFF PASS at both levels
+with the release bars, and every own check passes. It changes no function
+against release 1.2: the five patches of ECO 1 are in the sources as they
+stood (commit 5326c78), and the testbench is release 1.2's. Die, pin shapes and
+pin order are those of release 1.2, and the abstracts' SIZE and PIN sections
+and the pin table are equal to release 1.2's (``make footprint``), so chip
+integration keeps its views of the footprint.
 
-What changed in the layout (specification, Layout; run 016):
+::
+
+    SIGNOFF PASS eq_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS belitung_eq: 31 passed; not applicable: frozen, antenna, faults
+
+What changed in the layout (specification, Layout; runs 016 and 020):
 
 * Spare cells for fixes in metal alone, in clusters of 12 LVT cells and a tie:
   20 clusters in the tile, 25 at the top, denser in the control unit, the
@@ -32,56 +31,65 @@ What changed in the layout (specification, Layout; run 016):
   a buffer early, the ADC capture registers on leaves of their own, the tile's
   hold budgets derived from the top's trees, and hold repaired only where the
   margin is missed. Hold cells fell from 2,867 to 442 in the tile and from
-  3,328 to 1,071 at the top (1,039 in run 018).
+  3,328 to 1,039 at the top.
 * Leakage recovered by threshold swaps on paths with setup slack, at 30 ps of
   kept slack in each level's flow.
 * The tile's minimum port budgets are now 25 ps (inputs) and -17 ps (outputs),
   derived from the top's trees. The top's port budgets are unchanged.
+* Soft placement blockages beside each SRAM's pin edge keep logic off the pin
+  escapes, so that the top's last global route has no overflow (run 020).
 
 The build also became independent of the order in which a build folder is
 filled: the top's synthesis is redone whenever the tile's views that it maps
-against change (run 018). The figures below are those of run 018, whose
-layouts the release run 019 rebuilt byte for byte.
+against change (run 018). The figures below are those of the release run 021
+and of run 020, whose layouts it rebuilt byte for byte.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Specification
-     - Release 2.0 (runs 018 and 019)
+     - Release 2.0 (runs 020 and 021)
    * - Hold buffers and delay cells
      - at most 1,430 (tile), 1,668 (top)
      - 442, 1,039
    * - Placed cells of the block, spares not counted
      - at most 207,480
-     - 197,054 (2,405 spares besides)
+     - 197,560 (2,405 spares besides)
    * - Leakage at TT of each level's own cells
      - 20% below release 1.1's
-     - tile 8.522 uW (-62.9%), top 7.708 uW (-69.5%)
+     - tile 8.522 uW (-62.9%), top 7.428 uW (-70.6%)
    * - Setup at SS, hold at FF, both modes
      - setup at least +20 ps, hold at least +5 ps
-     - tile +35.7 / +6.5 ps, top +37.8 / +8.2 ps
+     - tile +35.7 / +6.5 ps, top +32.8 / +6.6 ps
    * - Flat timing across the hierarchy, SS and FF, both modes
-     - met in every class, setup at least +20 ps
-     - every class meets; setup +30.0 ps, hold +8.1 ps at the worst
+     - met in every class, setup at least +20 ps, hold at least +5 ps
+     - every class meets; setup +20.5 ps; hold +4.4 ps at FF on three
+       scan-input paths, under the 5 ps margin (README, Known weaknesses)
    * - Clock skew over the block
      - at most 100 ps
-     - 55.1 ps at SS
+     - 53.4 ps at SS
    * - SLVT share
      - at most 32% per partition
      - tile 2.1%, top 1.1%
    * - Static IR drop
      - tile 1.0%, top 2.0%
-     - tile 0.35%, top 1.83% (VDD)
+     - tile 0.35%, top 1.84% (VDD)
    * - Die
      - at most 84,100 um\ :sup:`2`
      - 228.312 x 368.280 um, 84,083 um\ :sup:`2`
    * - Global route of the top
      - no overflow
-     - missed: 0 at the first route, 2 tracks at the last (M3, M6; detailed routing clean)
+     - none at the last route of the stage (the first route ends one track
+       over); detailed routing clean
    * - Power at TT on the workload
      - SRAMs at 3 mW each
-     - 302.6 mW (estimate, as in release 1.0)
+     - 302.9 mW (estimate, as in release 1.0)
+
+Runs 017 and 019 were release runs of earlier commits of 2.0 (023c07b and
+565f4a3) that were not signed off: sign-off's gate-level runs of the top's
+final netlist failed from one random start state, which run 018 traced to the
+simulator that sign-off uses. The layout of release 2.0 passes them.
 
 
 Release 1.2

@@ -740,7 +740,11 @@ macros' M4 pins are on tracks. The feeder macro (``fakeregfile_128x64``) is
 Both have their pins on M4 along one side edge and block M1 to M4. The core
 width is cut into six equal columns, four for feeder pairs and two for
 decision pairs. In each column a mirrored pair faces a shared pin channel, which
-takes the width that the two macros leave (20.864 um). The lanes pass over
+takes the width that the two macros leave (20.864 um). Outside each pin
+edge's halo of 1.08 um, a soft placement blockage 2.16 um deep, as tall as the
+macro and its halo, keeps global placement off the pin escapes: with logic
+placed up to the halo, the tracks beside the ends of a pin edge held the top's
+only global-route overflow (run 018). The lanes pass over
 the macros on M5 to M7. Over a macro only M6 runs east-west, and the nets
 that cross the inner pairs ask up to 1.6 times its capacity there, so the gap
 between the macro rows is a routing band with every layer.

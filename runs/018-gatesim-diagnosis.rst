@@ -186,3 +186,8 @@ options of ``gate-bench``, ``--run`` for each, ``--timeout 5400``):
 The record was closed with two of the three still running, so the stand-in
 has passed 10 of the bench's 12 runs on this layout from ``random:2``, and
 line_rate and overflow are not decided: they count as not passed.
+
+Both were run again alone later (run 020's record): line_rate
+passed in 6,510 s, and overflow stopped at its two-hour limit with no error up
+to cycle 14,570 of 64,890. On this layout the stand-in passed 11 of the 12
+runs, and overflow is undecided.

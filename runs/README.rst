@@ -257,3 +257,23 @@ outline.
      - 60.2% / 74.0%
      - 2.1% / 1.1%
      - 6,269 / 84,083
+   * - 020
+     - top with soft blockages beside the SRAMs' pin edges (tile unchanged), built from an empty build folder; sign-off recorded: tile PASS, top every check but rebuilt (kept top timing models renewed); gate-level runs pass
+     - tile +35.7 / 0, top +32.8 / 0
+     - tile +6.5, top +6.6
+     - 1 track at the first route, 0 at the last
+     - 0
+     - 21,289 / 29,653 (spares included)
+     - 60.2% / 74.0%
+     - 2.1% / 1.1%
+     - 6,269 / 84,083
+   * - 021
+     - release 2.0 from a clean clone of ea84971: run 020's layouts byte for byte; SIGNOFF PASS at both levels with the release bars, every own check passes (flat hold +4.4 ps at FF, under the 5 ps margin)
+     - tile +35.7 / 0, top +32.8 / 0
+     - tile +6.5, top +6.6
+     - as run 020
+     - 0
+     - 21,289 / 29,653
+     - 60.2% / 74.0%
+     - 2.1% / 1.1%
+     - 6,269 / 84,083
