@@ -15,6 +15,20 @@ proc routed_figures {when} {
   return [list $setup $hold $limits]
 }
 
+# Flat timing reads the column chains' scan inputs, which go straight to the first scan flop of a
+# row-0 tile, worse than the top alone does: +4.4 ps of hold at FF on release 2.0's layout (run
+# 021). The ECO repairs them, with the ADC inputs, against a minimum input delay of -15 ps, so that
+# flat timing keeps the closure's 5 ps; the global route before it stays as it is.
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_input_delay {*}$core_edge -min -15 $adc_inputs
+set_input_delay {*}$core_edge -min -15 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+# Their scan outputs, fed by the last scan flop of a row-0 tile, read setup about 10 ps worse flat
+# than at the top alone (+20.5 ps flat, run 021): the threshold swaps keep their slack against an
+# output delay 15 ps larger.
+set_output_delay {*}$core_edge -max 465 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
 # Hold is held to the ECO's margin, which allows for sign-off reading the routed top worse
 routed_figures "routed"
 
