@@ -5,8 +5,8 @@ belitung-eq releases
 Release 2.0
 ===========
 
-Release 2.0 is the next full-layer revision of both levels, at commit ea84971.
-Its release run from a clean clone (run 021) gives SIGNOFF PASS at both levels
+Release 2.0 is the next full-layer revision of both levels, at commit a9be09a.
+Its release run from a clean clone (run 022) gives SIGNOFF PASS at both levels
 with the release bars, and every own check passes. It changes no function
 against release 1.2: the five patches of ECO 1 are in the sources as they
 stood (commit 5326c78), and the testbench is release 1.2's. Die, pin shapes and
@@ -38,34 +38,38 @@ What changed in the layout (specification, Layout; runs 016 and 020):
   derived from the top's trees. The top's port budgets are unchanged.
 * Soft placement blockages beside each SRAM's pin edge keep logic off the pin
   escapes, so that the top's last global route has no overflow (run 020).
+* The ECO on the routed top repairs the column chains' scan inputs and keeps
+  the setup of their scan outputs with the allowance that flat timing needs,
+  as at the ADC inputs (run 022).
 
 The build also became independent of the order in which a build folder is
 filled: the top's synthesis is redone whenever the tile's views that it maps
-against change (run 018). The figures below are those of the release run 021
-and of run 020, whose layouts it rebuilt byte for byte.
+against change (run 018). The figures below are those of the release run 022.
+An earlier commit, ea84971, was signed off the same way in run 021, with flat
+hold at FF of +4.4 ps on three scan-input paths, under the 5 ps margin; run 022
+mended that in the ECO.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Specification
-     - Release 2.0 (runs 020 and 021)
+     - Release 2.0 (run 022)
    * - Hold buffers and delay cells
      - at most 1,430 (tile), 1,668 (top)
-     - 442, 1,039
+     - 442, 1,041
    * - Placed cells of the block, spares not counted
      - at most 207,480
-     - 197,560 (2,405 spares besides)
+     - 197,562 (2,405 spares besides)
    * - Leakage at TT of each level's own cells
      - 20% below release 1.1's
-     - tile 8.522 uW (-62.9%), top 7.428 uW (-70.6%)
+     - tile 8.522 uW (-62.9%), top 7.489 uW (-70.4%)
    * - Setup at SS, hold at FF, both modes
      - setup at least +20 ps, hold at least +5 ps
-     - tile +35.7 / +6.5 ps, top +32.8 / +6.6 ps
+     - tile +35.7 / +6.5 ps, top +32.8 / +8.5 ps
    * - Flat timing across the hierarchy, SS and FF, both modes
      - met in every class, setup at least +20 ps, hold at least +5 ps
-     - every class meets; setup +20.5 ps; hold +4.4 ps at FF on three
-       scan-input paths, under the 5 ps margin (README, Known weaknesses)
+     - every class meets; setup +30.0 ps, hold +8.4 ps at the worst
    * - Clock skew over the block
      - at most 100 ps
      - 53.4 ps at SS

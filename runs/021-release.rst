@@ -82,3 +82,6 @@ lists 38 differences against release 1.2's package, the same files as run
 
 Files equal to release 1.2's: both abstracts, the pin table and the rest of
 the manifest. ``make handoff-commit`` wrote the kept part into handoff/.
+
+Run 022 mended the flat margins in the ECO on the routed top and is the
+release run of 2.0 (commit a9be09a).

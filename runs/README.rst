@@ -277,3 +277,13 @@ outline.
      - 60.2% / 74.0%
      - 2.1% / 1.1%
      - 6,269 / 84,083
+   * - 022
+     - release 2.0 from a clean clone of a9be09a: run 020's layout with the ECO's repairs at the column chains' scan ports; SIGNOFF PASS at both levels with the release bars, every own check passes (flat setup +30.0 ps, hold +8.4 ps)
+     - tile +35.7 / 0, top +32.8 / 0
+     - tile +6.5, top +8.5
+     - as run 020
+     - 0
+     - 21,289 / 29,655
+     - 60.2% / 74.0%
+     - 2.1% / 1.1%
+     - 6,269 / 84,083
