@@ -15,7 +15,9 @@ FLOW := $(MAKE) --no-print-directory -f tools/flow.mk NUM_CORES=$(NUM_CORES)
 
 .PHONY: ci model flow-tests bench design-checks tile-place tile-equivalence tile-early tile-check \
         tile-views top-synth top-place top-route top-views top-early top-check vt-share bump-sources signoff clean \
-        handoff-views handoff handoff-commit handoff-compare footprint goals gate-bench
+        handoff-views handoff handoff-commit handoff-compare footprint goals gate-bench \
+        eco-tree eco-synth eco eco-model eco-design-checks eco-difference eco-checks eco-goals \
+        handoff-eco-views handoff-eco handoff-eco-commit handoff-eco-compare mask-list
 
 ci: model flow-tests design-checks tile-place tile-equivalence tile-check tile-early top-early vt-share
 
@@ -87,11 +89,77 @@ top-check: top-place
 vt-share: tile-place
 	python3 scripts/vt_share.py --limit 32 build/eq_tile/placed.v
 
+# ECO 2 of the top (tools/eco.mk): a copy of the checkout in build/eco2/tree with the patches of
+# eco/eco2, its synthesis, and the change on the spare cells of release 2.0's routed top, whose
+# layout the targets above rebuild unchanged
+ECO_FLOW := $(MAKE) --no-print-directory -f tools/eco.mk NUM_CORES=$(NUM_CORES)
+ECO_TOP := build/belitung_eq/results/asap7/belitung_eq/eco2
+ECO_LOGS := build/belitung_eq/logs/asap7/belitung_eq/eco2
+ECO_CHECKS := build/eco2/checks
+
+eco-tree:
+	$(ECO_FLOW) eco-tree
+
+eco-synth: tile-views
+	$(ECO_FLOW) eco-synth
+
+eco: top-route eco-synth
+	$(ECO_FLOW) eco-layout eco-views
+
+eco-difference:
+	$(ECO_FLOW) eco-difference
+
+# The copy's reference model, and its lock, sources, bench, coverage and mutants against the ECO's
+# configuration
+eco-model: eco-tree
+	cd build/eco2/tree && python3 -m pytest -q tests/model
+
+eco-design-checks: eco-tree
+	signoff run signoff/belitung_eq_eco2.toml -j $(DESIGN_CHECK_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-design-belitung_eq_eco2
+
+# The own checks on the ECO's top: flat timing and skew across both levels, scan shift through
+# every chain, the four-state reset check on the copy's RTL, the SLVT share, both floorplan checks,
+# the routed top check, the global route of the changed nets and the layers that the ECO changes
+ECO_CHECK_FILES := TOP_NETLIST=$(abspath $(ECO_TOP))/6_final.v TOP_SPEF=$(abspath $(ECO_TOP))/6_final.spef \
+  TOP_DEF=$(abspath $(ECO_TOP))/6_final.def CHECK_OUT=$(abspath $(ECO_CHECKS))
+
+eco-checks: eco
+	status=0; \
+	$(MAKE) --no-print-directory -k -f tools/checks.mk flat-timing skew scan-shift $(ECO_CHECK_FILES) || status=1; \
+	$(MAKE) --no-print-directory -C build/eco2/tree -f tools/checks.mk x-check CHECK_OUT=$(abspath $(ECO_CHECKS)) || status=1; \
+	python3 scripts/vt_share.py --limit 32 $(TILE_FINAL) $(ECO_TOP)/6_final.v || status=1; \
+	$(FLOW) LEVEL=eq_tile check-floorplan || status=1; \
+	$(ECO_FLOW) check-top-floorplan-eco || status=1; \
+	$(ECO_FLOW) check-top-routed-eco || status=1; \
+	python3 scripts/route_overflow.py $(ECO_LOGS)/6_0_eco2_route.log || status=1; \
+	$(MAKE) --no-print-directory mask-list || status=1; \
+	$(MAKE) --no-print-directory eco-goals || status=1; \
+	exit $$status
+
+# Layers in which the ECO's stream differs from release 2.0's; the change may touch M1 to M4 and
+# the vias between them only
+mask-list:
+	mkdir -p $(ECO_CHECKS)/mask-list
+	$(PYTHON_EXE) scripts/mask_list.py $(TOP_RESULTS_DIR)/6_final.gds $(ECO_TOP)/6_final.gds \
+	  --out $(ECO_CHECKS)/mask-list/mask_list.csv --allowed M1..M4,V1..V3 | tee $(ECO_CHECKS)/mask-list/mask_list.txt
+
+# Release 2.0's goals on the ECO's top, with the tile's figures of release 2.0
+eco-goals:
+	$(ECO_FLOW) eco-hold-classes
+	python3 scripts/goals.py --hold eq_tile=build/eq_tile/hold.json --hold belitung_eq=build/eco2/hold.json \
+	  --def eq_tile=build/eq_tile/results/asap7/eq_tile/base/6_final.def --def belitung_eq=$(ECO_TOP)/6_final.def \
+	  --power eq_tile=build/signoff/eq_tile/power/instances.tsv \
+	  --power belitung_eq=build/signoff/belitung_eq_eco2/power/instances.tsv \
+	  --flat $(ECO_CHECKS)/flat-timing/classes.json
+
 # Every level from RTL to GDS, the sign-off of each (tile first, since the top's levels check
 # reads the tile's verdict), and the project's own checks. Every step runs, and the target fails
 # at the end if any of them failed.
 TILE_FINAL := build/eq_tile/results/asap7/eq_tile/base/6_final.v
 TOP_FINAL := build/belitung_eq/results/asap7/belitung_eq/base/6_final.v
+TOP_RESULTS_DIR := build/belitung_eq/results/asap7/belitung_eq/base
+PYTHON_EXE ?= python3
 
 # Supply feed points of the top's sign-off, from the bump list that the power grid stage writes
 TOP_REPORTS := build/belitung_eq/reports/asap7/belitung_eq/base
@@ -100,7 +168,7 @@ bump-sources: top-place
 	python3 scripts/bump_sources.py $(TOP_REPORTS)/bumps.csv --die-height \
 	  $$(awk '/^DIEAREA/ {print $$8 / 1000}' build/belitung_eq/placed.def) --out signoff/belitung_eq.bumps.toml
 
-signoff: top-route top-views bump-sources handoff-views
+signoff: top-route top-views bump-sources handoff-views eco handoff-eco-views
 	status=0; \
 	signoff run signoff/eq_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/belitung_eq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -110,6 +178,8 @@ signoff: top-route top-views bump-sources handoff-views
 	$(TOP_FLOW) check-top-floorplan || status=1; \
 	$(TOP_FLOW) check-top-routed || status=1; \
 	$(MAKE) --no-print-directory goals || status=1; \
+	signoff run signoff/belitung_eq_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # The bench on both routed netlists from a random start of the top, in the four-state simulator.
