@@ -390,3 +390,14 @@ Known weaknesses and open items
   flat check, with the 10 ps hold uncertainty inside (run 012). At SS it is
   +25.3, +20.0 and +20.8 ps.
 * Timing, power and IR drop through the SRAMs rest on typical-only views.
+* The tile's minimum port budgets (input delay 25 ps, output delay -17 ps)
+  each count the whole hold margin of a tile-to-tile crossing, so together they
+  guarantee the crossing only 3 ps of arrival against the 25 ps that the input
+  budget assumes. The crossings are held by the top's timing with the tile's
+  timing models and by flat timing across both levels, which both passed in
+  release run 022, not by the tile's budgets alone. A flow that times the
+  block again, for example with a later tile, must run both of these checks
+  and cannot accept a tile on its own budgets. The budgets stand only while the
+  tile's earliest clock-to-output stays at least 49 ps at FF, the figure from
+  which they were derived (Specification, Timing budgets). The budgets change
+  with the next revision of the tile.

@@ -965,6 +965,27 @@ inverter and the output buffer) is 49 ps at FF and 98 ps at SS, and its
 earliest input path is 17 ps at FF and 36 ps at SS against 6 to 7 ps of hold.
 The minimum input delay is the smaller of 49 - 24 and 98 - 46, so 25 ps, and
 the minimum output delay the smaller of 17 - 6 - 24 and 36 - 7 - 46, so -17 ps.
-Each side then meets its budget without padding, and a crossing between two
-tiles keeps the 10 ps of hold uncertainty after the skew, as the flat check's
-tile-to-tile classes confirm at both corners.
+Each side then meets its budget without padding.
+
+The two minimum budgets do not add up to a crossing, because each of them
+counts the whole margin of the crossing. The minimum output delay of -17 ps
+asks only 27 ps of clock-to-output (17 ps plus the 10 ps of hold uncertainty),
+while the minimum input delay of 25 ps assumes the driving tile's 49 ps less
+the 24 ps of skew. A tile that merely meets its own budgets therefore
+guarantees the crossing 27 - 24 = 3 ps of arrival after the receiving tile's
+mean clock, against the 25 ps that the receiver's input budget assumes. For
+example, a tile with 30 ps of clock-to-output and a 5 ps input path meets both
+of its budgets at FF, yet between two such tiles the data reach the
+capturing register 30 - 24 + 5 = 11 ps after its clock edge, against 6 ps of hold and 10 ps of
+uncertainty, and the crossing misses hold by 5 ps.
+
+In release 2.0 the tile-to-tile crossings are therefore held by the top's
+timing with the tile's timing models and by flat timing across both levels,
+which read the tile's own clock-to-output and input paths, and not by the
+tile's budgets. The flat check's tile-to-tile classes pass at both corners. The
+budgets stand only while the tile's earliest clock-to-output stays at least
+49 ps at FF (25 ps plus 24 ps of skew) and 71 ps at SS (25 + 46). The figures
+above (run 016) meet this with no room at FF, so any change to the tile's
+output stage must keep them or be checked by both of those timings. This is a
+known limit of release 2.0's budgets, and they are derived again with the next
+revision of the tile.
