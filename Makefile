@@ -214,7 +214,7 @@ HANDOFF_LEFS := $(HANDOFF_LEF_DIR)/asap7_tech_1x_201209.lef $(sort $(wildcard $(
                 $(HANDOFF_LEF_DIR)/fakeregfile_128x64.lef $(HANDOFF_LEF_DIR)/fakeregfile_64x64.lef
 OPENROAD_EXE ?= openroad
 
-ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff handoff-eco,$(MAKECMDGOALS)),)
 ifeq ($(strip $(RUN)),)
 $(error make handoff needs the name of the run, for example make handoff RUN=009)
 endif
@@ -248,6 +248,30 @@ footprint:
 
 handoff-compare:
 	$(HANDOFF) compare --manifest $(MANIFEST)
+
+# The same for release 2.1, whose top is that of ECO 2, with the ECO's sign-off and own checks and
+# the mask list beside the package. handoff-eco-compare lists what differs from release 2.0's.
+HANDOFF_ECO := python3 scripts/handoff.py --build build --out build/handoff-eco2 --variant belitung_eq=eco2 \
+  --checks $(ECO_CHECKS)
+
+handoff-eco-views: $(if $(filter signoff,$(MAKECMDGOALS)),eco)
+	$(HANDOFF_ECO) views $(foreach level,$(HANDOFF_LEVELS),--level $(level))
+
+handoff-eco: handoff-eco-views
+	$(HANDOFF_ECO) package --run $(RUN) $(foreach level,$(HANDOFF_LEVELS),--level $(level)) \
+	  $(foreach lef,$(HANDOFF_LEFS),--lef $(lef)) --openroad "$(OPENROAD_EXE)" --threads 4 \
+	  --chains eq_tile:scan_up_in:scan_up_out --chains eq_tile:scan_dn_in:scan_dn_out \
+	  --chains belitung_eq:scan_in:scan_out \
+	  --scan-check eq_tile:scan-shift-tile --scan-check belitung_eq:scan-shift-top \
+	  --spares eq_tile:20 --spares belitung_eq:25 \
+	  $(foreach check,flat-timing skew scan-shift-tile scan-shift-top x-check,--check $(check))
+	cp $(ECO_CHECKS)/mask-list/mask_list.csv build/handoff-eco2/mask_list.csv
+
+handoff-eco-commit:
+	$(HANDOFF_ECO) commit --into handoff/eco2
+
+handoff-eco-compare:
+	$(HANDOFF_ECO) compare --manifest handoff/manifest.csv
 
 # Pictures of both routed levels in build/pictures, drawn from the DEF, guides and reports that the
 # layout runs left in build/; no stage of the layout is run again
