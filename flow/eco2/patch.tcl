@@ -1,16 +1,19 @@
 # ECO 2 on the routed top of release 2.0, first part: the change on spare cells
 #
 # A commit that finds a ready waiting shadow replaces it (shadow_renew). In gates:
-#   renew_state   = AND4(shadow_ready, !commit_acknowledge, !overflow_drained, !event_now)
-#   renew_request = NOR3(!commit_request, !block_seen, tie)
-#   renew         = AND2(renew_state, renew_request)
+#   renew_state   = AND4(shadow_ready, !commit_acknowledge, !overflow_drained, not_hold_or_event)
+#   request       = INV(!commit_request)
+#   renew         = AND2(renew_state, request)
 #   copy          = OR2(copy of release 2.0, renew), into the shadow's clock gate and the
 #                   acknowledge's next state in place of the old copy
 #   renew_n       = INV(renew)
 #   matrix_done and table_sent next state = AND2(next state of release 2.0, renew_n)
-# Every input comes from a net of release 2.0 that has no wire above M3, so that rerouting it
-# keeps M5 and up as they are. No cell is added, removed, moved or resized, and no start gate
-# loses all its loads.
+# not_hold_or_event is release 2.0's !((!block_seen && shadow_ready) || event_now), so that with
+# shadow_ready it gives the RTL's shadow_open = shadow_ready && block_seen && !event_now. It is
+# taken there rather than from the block event term itself, which lies on the take's critical
+# path and lost 35 ps at SS to the extra wire (run 023). Every input comes from a net of release
+# 2.0 that has no wire above M3, so that rerouting it keeps M5 and up as they are. No cell is
+# added, removed, moved or resized, and no start gate loses all its loads.
 
 set eco_block [ord::get_db_block]
 set eco_dbu [$eco_block getDbUnitsPerMicron]
@@ -70,11 +73,16 @@ foreach {register} {u_control.u_core_shadow.shadow_pending$_DFFE_PP_ u_control.u
 }
 set acknowledge_n    [eco_signal u_control.u_core_shadow.commit_acknowledge\$_DFFE_PP_ QN SDFH*]
 set request_n        [eco_signal u_control.u_request_sync.q\[0\]\$_DFF_P_ QN DFFHQN*]
-set block_seen_n     [eco_signal u_control.u_engine.block_seen\$_DFFE_PP_ QN SDFH*]
 set not_drained      [eco_signal u_control.u_core_shadow._0012_ Y INVx1_*]
-set not_event        [eco_signal u_control._1850_ Y OR3x1_*]
-if {[eco_net_at u_control._1850_ C] != [eco_net_at u_scheduler.block_start\$_DFF_P_ QN]} {
-  error "eco2: the block event term does not read block_start"
+set not_hold_or_event [eco_signal u_control.u_engine._5676_ Y INVx1_*]
+eco_signal u_control.u_engine._5675_ Y AO21x1_*
+if {[eco_net_at u_control.u_engine._5676_ A] != [eco_net_at u_control.u_engine._5675_ Y] || \
+    [eco_net_at u_control.u_engine._5675_ A1] != [eco_net_at u_control.u_engine.block_seen\$_DFFE_PP_ QN] || \
+    [eco_net_at u_control.u_engine._5675_ A2] != $shadow_ready || \
+    [eco_net_at u_control.u_engine._5675_ B] != [eco_net_at u_control._1851_ Y] || \
+    [eco_net_at u_control._1851_ A] != [eco_net_at u_control._1850_ Y] || \
+    [eco_net_at u_control._1850_ C] != [eco_net_at u_scheduler.block_start\$_DFF_P_ QN]} {
+  error "eco2: the hold and block event term is not release 2.0's"
 }
 set old_copy         [eco_signal u_control.u_core_shadow._0015_ Y AND4x1_*]
 set old_matrix_next  [eco_net_at u_control.u_engine.shadow_matrix_done\$_DFFE_PP_ D]
@@ -186,23 +194,23 @@ proc eco_gate {kind inputs output loads} {
     $iterm disconnect
     $iterm connect $out_net
   }
-  utl::info FLW 990 [format "eco2: %-14s %-5s %-16s %.1f um from its cells" $output $kind [$spare getName] \
+  utl::info FLW 990 [format "eco2: %-16s %-16s %.1f um from its cells" $output [$spare getName] \
     [expr {double($distance) / $::eco_dbu}]]
   return $out_net
 }
 
-set renew_state [eco_gate and4 [list A $shadow_ready B $acknowledge_n C $not_drained D $not_event] renew_state {}]
-set renew_request [eco_gate nor3 [list A $request_n B $block_seen_n] renew_request {}]
-set renew [eco_gate and2 [list A $renew_state B $renew_request] renew {}]
+set renew_state [eco_gate and4 [list A $shadow_ready B $acknowledge_n C $not_drained D $not_hold_or_event] renew_state {}]
+set request [eco_gate {inv[01]} [list A $request_n] request {}]
+set renew [eco_gate and2 [list A $renew_state B $request] renew {}]
 set copy [eco_gate or2 [list A $old_copy B $renew] copy \
   [list u_control.u_core_shadow.u_gate._02_ A u_control.u_core_shadow._0016_ A2]]
-set renew_n [eco_gate inv0 [list A $renew] renew_n {}]
+set renew_n [eco_gate {inv[01]} [list A $renew] renew_n {}]
 eco_gate and2 [list A $old_matrix_next B $renew_n] matrix_done_next \
   [list u_control.u_engine.shadow_matrix_done\$_DFFE_PP_ D]
 eco_gate and2 [list A $old_table_next B $renew_n] table_sent_next \
   [list u_control.u_engine.shadow_table_sent\$_DFFE_PP_ D]
 
-# The NOR3's third input stays on its cluster's tie. No start gate may be left without a load.
+# No start gate may be left without a load
 foreach name {u_control.u_core_shadow._0015_ u_control.u_engine._5774_ u_control.u_engine._5773_} {
   set net [eco_net_at $name Y]
   if {[llength [$net getITerms]] < 2} {
