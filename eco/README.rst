@@ -11,6 +11,11 @@ bench and reset check, and main's make no longer builds the ECO. Release 1.2
 is rebuilt from its own commit (74b218a), where the ECO's make include, script
 and configuration still are; the README's table of releases gives the commands.
 
+ECO 2 is made on release 2.0 in the same way, with its patches in eco/eco2/,
+its script in flow/eco2/ and its configuration signoff/belitung_eq_eco2.toml,
+and main's make builds it (eco2/README.rst). It uses release 2.0's spare cells
+and changes only wires and vias on M1 to M4.
+
 ECO 1: a commit after an overflow never stalls the register port
 ------------------------------------------------------------------
 

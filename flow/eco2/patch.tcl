@@ -146,18 +146,27 @@ proc eco_points {net} {
   return $points
 }
 
-# One gate of the change: inputs as {pin net}, a new output net, and the pins that it takes over
-proc eco_gate {kind inputs output loads} {
+# One gate of the change: inputs as {pin net}, a new output net, and the pins that it takes over.
+# A gate that follows another spare on the commit's path to the shadow's clock gate is placed
+# beside it, so that the path does not run back and forth between clusters.
+proc eco_gate {kind inputs output loads {follow ""}} {
   set points {}
-  foreach {pin net} $inputs {
+  set inputs_near $inputs
+  if {$follow != ""} {
+    set inputs_near {}
+    lappend points [eco_center [[lindex [$follow getITerms] 0] getInst]]
+  }
+  foreach {pin net} $inputs_near {
     if {[string match eco2_* [$net getName]]} {
       lappend points [eco_center [[lindex [$net getITerms] 0] getInst]]
     } else {
       lappend points {*}[eco_points $net]
     }
   }
-  foreach {inst_name pin} $loads {
-    lappend points [eco_center [eco_inst $inst_name]]
+  if {$follow == ""} {
+    foreach {inst_name pin} $loads {
+      lappend points [eco_center [eco_inst $inst_name]]
+    }
   }
   lassign [eco_nearest $kind $points] spare distance
   lappend ::eco_used_spares [$spare getName]
@@ -201,9 +210,9 @@ proc eco_gate {kind inputs output loads} {
 
 set renew_state [eco_gate and4 [list A $shadow_ready B $acknowledge_n C $not_drained D $not_hold_or_event] renew_state {}]
 set request [eco_gate {inv[01]} [list A $request_n] request {}]
-set renew [eco_gate and2 [list A $renew_state B $request] renew {}]
+set renew [eco_gate and2 [list A $renew_state B $request] renew {} $renew_state]
 set copy [eco_gate or2 [list A $old_copy B $renew] copy \
-  [list u_control.u_core_shadow.u_gate._02_ A u_control.u_core_shadow._0016_ A2]]
+  [list u_control.u_core_shadow.u_gate._02_ A u_control.u_core_shadow._0016_ A2] $renew]
 set renew_n [eco_gate {inv[01]} [list A $renew] renew_n {}]
 eco_gate and2 [list A $old_matrix_next B $renew_n] matrix_done_next \
   [list u_control.u_engine.shadow_matrix_done\$_DFFE_PP_ D]
