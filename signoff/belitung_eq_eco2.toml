@@ -158,9 +158,9 @@ reason = "an overflow only ever drops a block whose number is a multiple of 3, a
 figure = "setup_slack_ns"
 min = 0.020
 
-# ECO 2's own targets: no cell added, removed, resized or moved, and no net rerouted but the 18
-# whose pins the change alters (7 new outputs, 8 release nets that gain a spare input or lose a
-# load, and the tie nets of the 3 clusters used)
+# ECO 2's own targets: no cell added, removed, resized or moved, and no net rerouted but the 20
+# whose pins the change alters (7 new outputs, 9 release nets that gain a spare input or a moved
+# pin or lose one, and the tie nets of the 4 clusters used)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -179,4 +179,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 18
+max = 20

@@ -4,8 +4,10 @@
 #   renew_state   = AND4(shadow_ready, !commit_acknowledge, !overflow_drained, not_hold_or_event)
 #   request       = INV(!commit_request)
 #   renew         = AND2(renew_state, request)
-#   copy          = OR2(copy of release 2.0, renew), into the shadow's clock gate and the
-#                   acknowledge's next state in place of the old copy
+#   ack_or_renew  = OR2(commit_acknowledge, renew), in place of the acknowledge in its next
+#                   state (acknowledge or copy, outside reset, while requested)
+#   the shadow's clock gate enable = that next state, !overflow_drained and !commit_acknowledge
+#                   (its first input moves from the copy to the acknowledge's QN net)
 #   renew_n       = INV(renew)
 #   matrix_done and table_sent next state = AND2(next state of release 2.0, renew_n)
 # not_hold_or_event is release 2.0's !((!block_seen && shadow_ready) || event_now), so that with
@@ -84,7 +86,10 @@ if {[eco_net_at u_control.u_engine._5676_ A] != [eco_net_at u_control.u_engine._
     [eco_net_at u_control._1850_ C] != [eco_net_at u_scheduler.block_start\$_DFF_P_ QN]} {
   error "eco2: the hold and block event term is not release 2.0's"
 }
-set old_copy         [eco_signal u_control.u_core_shadow._0015_ Y AND4x1_*]
+set acknowledge      [eco_signal u_control._1844_ Y INVx1_*]
+if {[eco_net_at u_control._1844_ A] != $acknowledge_n} {
+  error "eco2: u_control._1844_ does not invert the acknowledge"
+}
 set old_matrix_next  [eco_net_at u_control.u_engine.shadow_matrix_done\$_DFFE_PP_ D]
 set old_table_next   [eco_net_at u_control.u_engine.shadow_table_sent\$_DFFE_PP_ D]
 
@@ -211,8 +216,14 @@ proc eco_gate {kind inputs output loads {follow ""}} {
 set renew_state [eco_gate and4 [list A $shadow_ready B $acknowledge_n C $not_drained D $not_hold_or_event] renew_state {}]
 set request [eco_gate {inv[01]} [list A $request_n] request {}]
 set renew [eco_gate and2 [list A $renew_state B $request] renew {} $renew_state]
-set copy [eco_gate or2 [list A $old_copy B $renew] copy \
-  [list u_control.u_core_shadow.u_gate._02_ A u_control.u_core_shadow._0016_ A2] $renew]
+eco_gate or2 [list A $acknowledge B $renew] ack_or_renew [list u_control.u_core_shadow._0016_ A1] $renew
+
+# The clock gate's enable no longer reads the copy, so the copy's path to it stays release 2.0's
+set iterm [[eco_inst u_control.u_core_shadow.u_gate._02_] findITerm A]
+eco_touch [$iterm getNet]
+$iterm disconnect
+$iterm connect $acknowledge_n
+eco_touch $acknowledge_n
 set renew_n [eco_gate {inv[01]} [list A $renew] renew_n {}]
 eco_gate and2 [list A $old_matrix_next B $renew_n] matrix_done_next \
   [list u_control.u_engine.shadow_matrix_done\$_DFFE_PP_ D]
