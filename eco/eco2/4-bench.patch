@@ -1,3 +1,22 @@
+diff --git a/design.json b/design.json
+index a041ca1..ce528c7 100644
+--- a/design.json
++++ b/design.json
+@@ -76,7 +76,13 @@
+       "+test=commit_race",
+       "+test=double_commit",
+       "+test=reset_defaults",
+-      "+test=vectors"
++      "+test=vectors",
++      "+test=replace",
++      "+test=replace_take",
++      "+test=replace_table_send",
++      "+test=replace_overflow",
++      "+test=replace_core_reset",
++      "+test=replace_cfg_reset"
+     ]
+   },
+   "spec": "doc/specification.rst",
 diff --git a/tb/belitung_tb.sv b/tb/belitung_tb.sv
 index 1a96d34..27d36c2 100644
 --- a/tb/belitung_tb.sv
@@ -420,10 +439,10 @@ index 1a96d34..27d36c2 100644
      endcase
      if (errors == 0 && moved_figures())
 diff --git a/tb/eq_ref_pkg.sv b/tb/eq_ref_pkg.sv
-index 58667e7..3b15e14 100644
+index 58667e7..5e0b355 100644
 --- a/tb/eq_ref_pkg.sv
 +++ b/tb/eq_ref_pkg.sv
-@@ -20,6 +20,17 @@ package eq_ref_pkg;
+@@ -20,6 +20,19 @@ package eq_ref_pkg;
    // less than the planned figure of about five.
    localparam int COMMIT_ACK_EDGES = 4;
  
@@ -431,12 +450,14 @@ index 58667e7..3b15e14 100644
 +  // sums word of the taking block is back, at most 111 clk cycles for a block in row 3
 +  localparam int COMMIT_ACK_BOUND_EDGES = 15;
 +
-+  // Full rate with a pause from the first accepted cycle on, from the model's schedule: block 28,
-+  // the first to start after the pause, starts in tile 3 (row 3)
++  // Full rate with a pause from the first accepted cycle on, from the model's schedule: block 28
++  // is the first to start after the pause. The slot counter runs from the end of the core reset,
++  // one slot ahead of the first accepted cycle, so the block runs in tile 3 (row 3), whose sums
++  // word comes back last.
 +  localparam int PAUSE_FROM_CYCLE = 300;
-+  localparam int PAUSE_TO_CYCLE = 1512;
++  localparam int PAUSE_TO_CYCLE = 1501;
 +  localparam int PAUSED_START_BLOCK = 28;
-+  localparam int PAUSED_START_CYCLE = 1529;
++  localparam int PAUSED_START_CYCLE = 1518;
 +
    // Start of block 431, the last one stored after the overflow above, from the model's schedule
    localparam int FULL_RATE_LAST_START_CYCLE = 4763;

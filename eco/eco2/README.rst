@@ -55,8 +55,9 @@ Files
    * - eco2/3-model.patch
      - the reference model and its tests: replacement of a waiting shadow
    * - eco2/4-bench.patch
-     - the testbench and its run list: six runs of the replacement, the
-       acknowledge bound measured in each
+     - the testbench, its run list and the bench runs of the design
+       description: six runs of the replacement, the acknowledge bound
+       measured in each
    * - flow/eco2/patch.tcl, route.tcl, splice.tcl
      - the change on release 2.0's routed top: spares wired, the changed nets
        routed on M2 to M4 in a scratch session with every other wire near them
