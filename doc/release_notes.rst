@@ -2,6 +2,19 @@
 belitung-eq releases
 =====================
 
+Release 2.1 (not yet released)
+==============================
+
+Release 2.1 is release 2.0 with ECO 2, made in metal alone on release 2.0's
+spare cells (eco/eco2). A COMMIT that finds a waiting shadow whose table has
+been sent and whose matrix has been computed replaces it, outside the cycle of
+a block start and once block 0 has started; the replaced commit is never
+applied. Every COMMIT write is then acknowledged within 15 ``cfg_clk`` edges
+outside a core reset, whatever the input does (design review, E1). Seven
+spares are used and 20 nets rerouted, on M1 to M4 and V1 to V3 only; every
+cell of release 2.0 keeps its master and place (run 023). The release run from
+a clean clone and the hand-off package have not been made.
+
 Release 2.0
 ===========
 
