@@ -181,10 +181,25 @@ the changed RTL and netlist):
 
 equiv proves the routed ECO netlist equal to the copy's synthesized netlist,
 and rtl compares it with the copy's RTL. frozen holds ports, pins, pin order,
-outline, placement, clock tree, base layers and V4 to Pad. The checks drc,
-mutants, goals, levels and record had not ended when this record was written,
-so the run gives no verdict here; the six replacement runs have not yet been
-through sign-off's bench, coverage, mutants and gate-level items.
+outline, placement, clock tree, base layers and V4 to Pad, with the figures
+cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 and
+nets_rerouted 20, so the ECO's goals pass (8 of 8). mutants and drc pass too.
+The run ends:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed
+           fail eq_tile: no run of its own has judged this GDS
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for belitung_eq_eco2
+   SIGNOFF FAIL belitung_eq_eco2 (not signed off): 30 passed; failed: levels, record
+
+Both are of this build, not of the ECO. The tile's GDS in this build was
+written again by a rebuild of its last stages (its netlist and SPEF equal to
+release 2.0's, its stream not byte-equal, as run 021 already saw), and no
+sign-off of the tile has judged that stream; ``make signoff`` runs the tile's
+sign-off first. The ECO has no recorded figures yet: a run with ``--record``
+writes them, before the release run.
 
 Not done
 --------
@@ -193,4 +208,6 @@ Not done
   (``make signoff SIGNOFF_FLAGS=--release``) and its hand-off package; the
   ECO's hand-off views were made from this build (``make handoff-eco-views``).
 * The spare map of the hand-off does not yet mark used spares.
-* The copy's mutants and coverage at the base's bars, see the sign-off above.
+* The six replacement runs in sign-off's bench, coverage, mutants and
+  gate-level items (the run above used release 2.0's twelve), and a record run
+  of the ECO's figures.

@@ -288,7 +288,7 @@ outline.
      - 2.1% / 1.1%
      - 6,269 / 84,083
    * - 023
-     - ECO 2 on a rebuild of release 2.0: seven spares wired, 20 nets rerouted on M1 to M4 with every other wire held; sign-off on this build passed every check that ended (frozen, equiv, rtl, slack, routing, lvs, gate level on 12 runs), drc and mutants unfinished
+     - ECO 2 on a rebuild of release 2.0: seven spares wired, 20 nets rerouted on M1 to M4 with every other wire held; sign-off on this build: 30 passed (frozen, equiv, rtl, slack, drc, lvs, mutants, goals, gate level on 12 runs), levels and record failed (the tile's stream not judged in this build, no recorded figures yet)
      - top +32.8 / 0, flat +30.0
      - top +8.5, flat +8.4
      - 0 (changed nets)
