@@ -210,4 +210,13 @@ Not done
 * The spare map of the hand-off does not yet mark used spares.
 * The six replacement runs in sign-off's bench, coverage, mutants and
   gate-level items (the run above used release 2.0's twelve), and a record run
-  of the ECO's figures.
+  of the ECO's figures. Outside sign-off, on the copy's RTL, the bench's full
+  list passed 18 of 18 in Verilator and the six new runs passed in the
+  four-state simulator; with the RTL change reversed, run replace fails
+  (a register write not acknowledged after 1,500 cycles). The worst
+  acknowledge measured was 14 edges against the bound of 15 (a request in the
+  take cycle of a row-3 block, 111 cycles of core wait).
+* Not run: back-to-back COMMITs at full rate while updates are due, the new
+  runs at gate level, and a register reset less than one cycle before the
+  registering edge (by reading, the request can still pulse once, against the
+  interface document's "dropped whole"; release 2.0 has the same behaviour).

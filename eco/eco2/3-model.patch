@@ -95,10 +95,10 @@ index 079d9d5..ce4d4ce 100644
  FULL_RATE_OVERFLOW_CYCLE = 4610
 diff --git a/tests/model/test_replace.py b/tests/model/test_replace.py
 new file mode 100644
-index 0000000..4e99bed
+index 0000000..d2cdc8e
 --- /dev/null
 +++ b/tests/model/test_replace.py
-@@ -0,0 +1,180 @@
+@@ -0,0 +1,181 @@
 +from dataclasses import replace
 +from pathlib import Path
 +import re
@@ -275,7 +275,8 @@ index 0000000..4e99bed
 +    print(f"paused input: block {resumed.block} starts first after the pause, in cycle {resumed.cycle}, "
 +          f"tile {resumed.tile}")
 +    assert (resumed.block, resumed.cycle) == (figures["PAUSED_START_BLOCK"], figures["PAUSED_START_CYCLE"])
-+    assert resumed.tile % 4 == 3
++    # the RTL counts slots from the end of the core reset, one slot before the first accepted cycle
++    assert (resumed.slot + 1) % 8 == 3
 +    # the start stays put if the block completes a few cycles earlier or later
 +    complete = timeline.complete[resumed.block]
 +    assert resumed.cycle - timing.SLOT_CYCLES + 3 < complete < resumed.cycle - 3

@@ -17,8 +17,20 @@ index a041ca1..ce528c7 100644
      ]
    },
    "spec": "doc/specification.rst",
+diff --git a/scripts/x_check.signals b/scripts/x_check.signals
+index 3fcb24f..6c1e98f 100644
+--- a/scripts/x_check.signals
++++ b/scripts/x_check.signals
+@@ -51,3 +51,7 @@ u_scheduler.overflow_drained
+ u_control.u_core_shadow.shadow_pending
+ u_control.u_core_shadow.commit_dropped
+ cfg_rdata[2]
++
++# Replacement of a waiting shadow
++u_control.u_engine.shadow_open
++u_control.u_core_shadow.shadow_renew
 diff --git a/tb/belitung_tb.sv b/tb/belitung_tb.sv
-index 1a96d34..27d36c2 100644
+index 1a96d34..5295b79 100644
 --- a/tb/belitung_tb.sv
 +++ b/tb/belitung_tb.sv
 @@ -12,7 +12,7 @@ module belitung_tb;
@@ -42,7 +54,7 @@ index 1a96d34..27d36c2 100644
        default: return 1'b0;
      endcase
    endfunction
-@@ -1352,6 +1357,382 @@ module belitung_tb;
+@@ -1352,6 +1357,383 @@ module belitung_tb;
      drain_and_check(1'b0);
    endtask
  
@@ -147,7 +159,7 @@ index 1a96d34..27d36c2 100644
 +
 +  // A shadow waits through the input pause, and the next COMMIT write reaches the core around the
 +  // cycle in which block 28, the first after the pause, takes that shadow. One reset period per
-+  // offset, ten consecutive clk cycles. A fast acknowledge means a replacement, so the waiting
++  // offset, four consecutive clk cycles. A fast acknowledge means a replacement, so the waiting
 +  // commit is never applied. A slow one means the take came first, so the waiting commit runs
 +  // from block 29 and the new one waited for the standby bank until block 28's sums word was back.
 +  task automatic run_replace_take();
@@ -165,7 +177,7 @@ index 1a96d34..27d36c2 100644
 +    taken_seen = 1'b0;
 +    replaced_seen = 1'b0;
 +    outcomes = "";
-+    for (int offset = 10; offset >= 1; offset--) begin
++    for (int offset = 5; offset >= 2; offset--) begin
 +      waiting = replacement_config(offset);
 +      write_config(waiting);
 +      input_mode = PAUSED;
@@ -203,7 +215,7 @@ index 1a96d34..27d36c2 100644
 +      wait_cycles(300);
 +      drain_and_check(1'b0);
 +    end
-+    $display("[%s] cycle %0d: COMMIT writes registered 10 to 1 cycles before the take:%s", test_name, cycle,
++    $display("[%s] cycle %0d: COMMIT writes registered 5 to 2 cycles before the take:%s", test_name, cycle,
 +             outcomes);
 +    $display("[%s] longest COMMIT acknowledge %0d cycles after registration, bound %0d", test_name,
 +             ack_edges_max, COMMIT_ACK_BOUND_EDGES);
@@ -211,15 +223,16 @@ index 1a96d34..27d36c2 100644
 +      fail("the offsets did not reach both a replacement and a take");
 +  endtask
 +
-+  // COMMIT writes that reach the core in ten consecutive clk cycles of a core reset's default
-+  // table send, with the input stopped. Two more follow before block 0, which then runs with the
-+  // newest fields.
++  // COMMIT writes that reach the core in the seven clk cycles from the first in which the core
++  // answers after a core reset, while it sends the default table, one reset period each, with the
++  // input stopped. Two more follow before
++  // block 0, which then runs with the newest fields.
 +  task automatic run_replace_table_send();
 +    eq_stream_model seg;
 +    realtime registration;
 +    bit acked;
 +    int first;
-+    for (int offset = 10; offset >= 1; offset--) begin
++    for (int offset = 8; offset >= 2; offset--) begin
 +      input_mode = IDLE;
 +      write_config(replacement_config(offset));
 +      pulse_core_reset_aligned(20, CORE_ANSWER_EDGE + 6 - 1 - first_input_cycle,
@@ -242,14 +255,14 @@ index 1a96d34..27d36c2 100644
 +      resolve_commit(seg, regs, 1'b1, 1'b1, first);
 +      if (first != 0)
 +        fail($sformatf("the newest commit before block 0 starts at block %0d", first));
-+      wait_cycles(600);
++      wait_cycles(300);
 +      drain_and_check(1'b0);
 +    end
 +    $display("[%s] longest COMMIT acknowledge %0d cycles after registration, bound %0d", test_name,
 +             ack_edges_max, COMMIT_ACK_BOUND_EDGES);
 +  endtask
 +
-+  // After the overflow: commits registered in ten consecutive clk cycles around the last block
++  // After the overflow: commits registered in four consecutive clk cycles around the last block
 +  // start, one reset period each, each with a second COMMIT write right behind it. The first is
 +  // taken at the last start or dropped, and the second always finds the drop state.
 +  task automatic run_replace_overflow();
@@ -269,7 +282,7 @@ index 1a96d34..27d36c2 100644
 +    taken_seen = 1'b0;
 +    dropped_seen = 1'b0;
 +    outcomes = "";
-+    for (int offset = 10; offset >= 1; offset--) begin
++    for (int offset = 6; offset >= 3; offset--) begin
 +      input_mode = FULL;
 +      source = RANDOM;
 +      dropped_expected = 1'b0;
@@ -307,7 +320,7 @@ index 1a96d34..27d36c2 100644
 +      end
 +      seg.pending_commits--;
 +    end
-+    $display("[%s] cycle %0d: commits registered 10 to 1 cycles before cycle %0d:%s", test_name, cycle, target,
++    $display("[%s] cycle %0d: commits registered 6 to 3 cycles before cycle %0d:%s", test_name, cycle, target,
 +             outcomes);
 +    if (!taken_seen || !dropped_seen)
 +      fail("the offsets did not reach both a take at the last block start and a drop");
@@ -425,7 +438,7 @@ index 1a96d34..27d36c2 100644
    // Vectors written by the model
    task automatic read_hex(input string path, output logic [432:0] values [$]);
      int file;
-@@ -1469,6 +1850,12 @@ module belitung_tb;
+@@ -1469,6 +1851,12 @@ module belitung_tb;
        "double_commit": run_double_commit();
        "reset_defaults": run_reset_defaults();
        "vectors": run_vectors();

@@ -57,7 +57,8 @@ Files
    * - eco2/4-bench.patch
      - the testbench, its run list and the bench runs of the design
        description: six runs of the replacement, the acknowledge bound
-       measured in each
+       measured in each; the four-state reset check also watches
+       shadow_open and shadow_renew
    * - flow/eco2/patch.tcl, route.tcl, splice.tcl
      - the change on release 2.0's routed top: spares wired, the changed nets
        routed on M2 to M4 in a scratch session with every other wire near them
