@@ -156,7 +156,7 @@ case, or says what stays uncovered.
        coefficients from before the reset. A commit made before traffic cannot
        reach block 0 either.
      - After each core reset the top sends the default table and block 0's
-       set before input is enabled. A commit that arrives before block 0
+       set before input is enabled. A commit that is ready before block 0
        starts rebuilds and resends set 0.
      - Bench runs ``reset_defaults`` and ``core_reset`` (a commit during the
        reset applies from block 0).

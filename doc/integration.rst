@@ -182,21 +182,23 @@ require.
 Resets and configuration
 ========================
 
-``rst_n`` and ``cfg_rst_n`` are active low. They may be asserted at any time
-without a clock and are released synchronously inside the block, so the chip
-needs no reset synchronizer of its own for them. Either reset may be used
-alone. A core reset clears the data path and adaptation and keeps the
-registers, and a register reset clears the registers and leaves traffic
-running.
+``rst_n`` and ``cfg_rst_n`` are active low. They may be asserted at any time,
+with or without a clock, and are released synchronously inside the block, so
+the chip needs no reset synchronizer of its own for them. Each acts only at the
+edges of its own clock, which sets an order at power-up (Specification, Clocks,
+resets and test). After that, either reset may be used alone. A core reset
+clears the data path and adaptation and keeps the registers, and a register
+reset clears the registers and leaves traffic running.
 
 Counting the first ``clk`` edge at which ``rst_n`` is sampled high as edge 1,
 the block takes ``adc_valid`` from edge 47 on. ``fec_valid`` is low from the
 third ``clk`` edge after ``rst_n`` falls. Counting the first ``cfg_clk`` edge at
-which ``cfg_rst_n`` is sampled high as edge 1, the register port registers its
-first request at edge 4 and raises ``cfg_ack`` at edge 5. The register port is
-a request and acknowledge handshake on ``cfg_clk``: the master holds
+which ``cfg_rst_n`` is sampled high as edge 1, the register logic leaves reset
+at edge 4, registers its first request and raises ``cfg_ack`` at edge 5, and
+the master first samples an acknowledge at edge 6. The register port is a
+request and acknowledge handshake on ``cfg_clk``: the master holds
 ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` until it samples the
-one-cycle ``cfg_ack`` pulse, so an access takes at least three cycles. The
+one-cycle ``cfg_ack`` pulse, so an access takes at least two cycles. The
 Specification (Clocks, resets and test) and the Interface document give every
 case.
 

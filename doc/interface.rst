@@ -145,15 +145,18 @@ Protocol
 The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
 and holds all four until it samples ``cfg_ack`` high. ``cfg_ack`` is a pulse of
 one ``cfg_clk`` cycle. For a read, ``cfg_rdata`` is valid in that cycle, and
-for a write it is zero. The port registers a request at one edge and raises
-``cfg_ack`` at the next edge at the earliest. It ignores ``cfg_req`` at the edge
-that ends its own ``cfg_ack`` cycle, because the master is only then dropping or
-changing the request. An access therefore takes at least three cycles.
+for a write it is zero. ``cfg_rdata`` is zero outside the acknowledge cycle of
+a read. The port registers a request at an edge and raises ``cfg_ack`` at that
+edge at the earliest, so ``cfg_ack`` is high in the next cycle. It ignores
+``cfg_req`` at the edge that ends its own ``cfg_ack`` cycle, because the master
+is only then dropping or changing the request. An access therefore takes at
+least two cycles.
 
-The port holds ``cfg_ack`` low while the register side is in reset, while a
-commit is in progress (for writes), and until a status snapshot is complete
-(for reads of snapshot registers). An unknown address is acknowledged, a write
-to it is ignored and a read returns zero. Addresses count registers, not bytes.
+The port holds ``cfg_ack`` low while the register side is in reset (Resets at
+the ports), while a commit is in progress (for writes), and until a status
+snapshot is complete (for reads of snapshot registers). An unknown address is
+acknowledged, a write to it is ignored and a read returns zero. Addresses count
+registers, not bytes.
 
 The example below writes ANGLES with alpha 0x30, beta 0x20 and gamma 0x10, and
 then reads ID. Each column is one ``cfg_clk`` cycle, and the master changes its
@@ -169,11 +172,7 @@ outputs just after the edge that starts the cycle.
      - 2
      - 3
      - 4
-     - 5
-     - 6
    * - ``cfg_req``
-     - 1
-     - 1
      - 1
      - 1
      - 1
@@ -182,32 +181,24 @@ outputs just after the edge that starts the cycle.
    * - ``cfg_we``
      - 1
      - 1
-     - 1
-     - 0
      - 0
      - 0
      -
    * - ``cfg_addr``
      - 0x002
      - 0x002
-     - 0x002
-     - 0x000
      - 0x000
      - 0x000
      -
    * - ``cfg_wdata``
      - 0x102030
      - 0x102030
-     - 0x102030
-     -
      -
      -
      -
    * - ``cfg_ack``
      - 0
-     - 0
      - 1
-     - 0
      - 0
      - 1
      - 0
@@ -215,15 +206,13 @@ outputs just after the edge that starts the cycle.
      - 0
      - 0
      - 0
-     - 0
-     - 0
      - 0x42455130
      - 0
 
 The port registers the write at the edge between cycles 0 and 1 and
-acknowledges it in cycle 2. The master samples the acknowledge at the end of
-cycle 2 and puts the read up in cycle 3. ANGLES holds the new value from
-cycle 2 on.
+acknowledges it in cycle 1. The master samples the acknowledge at the end of
+cycle 1 and puts the read up in cycle 2. ANGLES holds the new value from
+cycle 1 on.
 
 Commit and snapshot handshakes
 ------------------------------
@@ -236,20 +225,25 @@ acknowledge. Each level crosses through a two-stage synchronizer. The handshake
 is in progress from the write or read until the port sees the core's
 acknowledge low again.
 
-When the core copies at once, a COMMIT write is acknowledged about five
-``cfg_clk`` cycles after the port registers it, and the return to idle takes
-about three more (both planned). The core delays its copy for a commit while an earlier
-shadow is still waiting or the standby table bank is in use (Specification,
-Commit rules). After an overflow, once no stored block is left to start, the
-core copies at once and drops the commit, so a COMMIT write is then always
-acknowledged in the usual time.
+When the core copies at once, a COMMIT write is acknowledged at most 4
+``cfg_clk`` edges after the first edge at which the port samples it. The core
+delays its copy for a commit while an earlier shadow is still waiting or the
+standby table bank is in use (Specification, Commit rules). After an overflow,
+once no stored block is left to start, the core copies at once and drops the
+commit, so a COMMIT write is then always acknowledged in the usual time.
 
 Software should read STATUS until commit_busy is low before it writes COMMIT
 again. A second COMMIT write behind a waiting shadow is acknowledged only when
 that shadow is taken, which needs a block start, so while the input is stopped
-without an overflow it waits until the input resumes or a core reset. A snapshot copies STATUS, COMMIT_BLOCK, BLOCKS_STARTED and
-ANGLES_NOW in one ``clk`` cycle, so the four always agree with each other. One
-snapshot serves only the read that asked for it.
+without an overflow it waits until the input resumes or a core reset.
+
+Outside a core reset, a snapshot read is acknowledged at most 4 edges after the
+first edge at which the port samples it. Each bound counts from the later of
+that edge and the return to idle of the previous commit or snapshot handshake,
+which comes at most 4 edges after that handshake's ``cfg_ack``. A snapshot
+copies STATUS, COMMIT_BLOCK, BLOCKS_STARTED and ANGLES_NOW in one ``clk``
+cycle, so the four always agree with each other. One snapshot serves only the
+read that asked for it.
 
 Register map
 ------------
@@ -281,7 +275,8 @@ Register map
      - COMMIT
      - write
      - any data starts a commit, acknowledged when the core has copied it, or
-       at once after an overflow that left no stored block to start
+       at once after an overflow that left no stored block to start. A read
+       returns zero and starts no commit.
      -
    * - 0x008
      - STATUS
@@ -342,10 +337,16 @@ the defaults until the next commit. The register port keeps working during a
 core reset, except that commits and snapshot reads wait until the core has left
 reset.
 
-A register reset alone returns the registers to their reset values, holds
-``cfg_ack`` low while it lasts, and leaves the data path untouched. STATUS.overflow
-and STATUS.commit_dropped belong to the core and keep their values. Input,
-output and adaptation go on without a gap.
+A register reset alone returns the registers to their reset values and leaves
+the data path untouched. STATUS.overflow and STATUS.commit_dropped belong to the
+core and keep their values. Input, output and adaptation go on without a gap.
+
+The port can still register and acknowledge a request at the first ``cfg_clk``
+edge after ``cfg_rst_n`` falls, and ``cfg_ack`` is low from the second edge
+until the reset ends. A COMMIT registered at that first edge may still be
+copied and applied without ``cfg_ack``. The rows of Where requests meet that
+speak of a register reset before or after the core's copy count the reset from
+the second edge.
 
 The cycles in which ``adc_valid`` is first taken and a register access is first
 acknowledged after each reset are given in the Specification (Clocks, resets

@@ -157,12 +157,21 @@ Adaptation
 ----------
 
 The engine holds three angles theta[p] (8-bit unsigned, 256 is one turn), the
-taps c[s][t], two 3-bit steps and two enables. The update from one block's sums
-is:
+taps c[s][t], two 3-bit steps and two enables. It keeps each angle and tap with
+four fraction bits below its LSB, a 12-bit angle theta'[p] and an 11-bit tap
+c'[s][t]. A commit and a core reset load them with zero fractions. The update
+from one block's sums is:
 
-- theta[p] = (theta[p] + step_rot sgn3(P\ :sub:`rot`\ [p])) mod 256, if rot_en.
-- c[s][t] = sat\ :sub:`7`\ (c[s][t] - step_ffe sgn3(P\ :sub:`ffe`\ [s][t])), if
-  ffe_en.
+- theta'[p] = (theta'[p] + step_rot sgn3(P\ :sub:`rot`\ [p])) mod 4,096, if
+  rot_en.
+- c'[s][t] = sat\ :sub:`11`\ (c'[s][t] - step_ffe sgn3(P\ :sub:`ffe`\ [s][t])),
+  if ffe_en.
+
+The matrix, the coefficient set and ANGLES_NOW use the integer parts
+theta = theta' >>> 4 and c = c' >>> 4. For example, beta = 252 with
+step_rot = 7 and a negative sum gives 4,032 - 7 = 4,025, so the set uses 251.
+Steps of whole LSBs would make the loop limit-cycle, because an update applies
+only D blocks after the block that measured it (Adaptation engine).
 
 The matrix is built from the angles with C(th) and S(th), the round-half-up
 values of 64 cos(2 pi th / 256) and 64 sin(2 pi th / 256) (-64 to 64, Q6), read
@@ -201,9 +210,18 @@ plus a fixed offset. A tile is always free at its own slot, because its previous
 block began at least eight slots earlier. While no slot is idle, block k goes
 to tile k mod 8.
 
-The first FEC word of block 0 leaves about 130 cycles (planned) after the
-first accepted input word. The figure depends on the slot phase at which block
-0 becomes complete.
+A block that runs in row r is complete in the decision buffer 105 + 2r cycles
+after its slot starts. Its word 87 reaches the tile after F + r + 87 cycles
+(Adaptation engine), unit 31 leaves the tile L = 10 cycles later and takes r
+cycles back to row 0, and the collector and the output sequencer's block count
+add three stages. The sequencer can then send the block's first FEC word, which
+leaves three cycles later, 108 to 114 cycles after the slot starts. It sends one
+word per cycle. A block brings at most 11 words that wait for it, and slots are
+11 cycles apart, so a block's words are all sent within 10 cycles of the latest
+cycle at which it can be complete. Every FEC word therefore leaves at most 124
+cycles after the start of the slot that starts the last block whose symbols it
+holds. The one exception is the last word after an overflow, which can be the
+twelfth of its block and leaves at most 125 cycles after that slot starts.
 
 Feeder buffer
 -------------
@@ -304,12 +322,15 @@ The flag is set only after an overflow, so STATUS[2] = 1 implies STATUS[0] = 1,
 and a drop comes at the last block start, never at the overflow itself, because
 the buffer is full when the overflow is found.
 
-At 24 triples in every cycle from the first accepted cycle, the first overrun
-comes in input cycle 4,610, counted from the first accepted cycle as cycle 0.
-The input word of that cycle would complete words of block 432, and the first of
-them would overwrite a word of block 408, which is still being read. Blocks 0 to
-431 are stored and sent. The reference model computes this cycle and the RTL
-reproduces it. At the line rate the overrun never comes.
+At 24 triples in every cycle from the first enabled cycle (edge 47), the first
+overrun comes in input cycle 4,610, counted from that cycle as cycle 0. The
+input word of that cycle completes words 18 to 25 of block 432, and words 24
+and 25 would overwrite words 0 and 1 of block 409, which is still being read.
+Blocks 0 to 431 are stored and sent. The reference model computes this cycle
+and the RTL reproduces it. Input that starts later meets the slots at another
+phase, because slot 0 starts in the first enabled cycle whatever the input
+does, so its first overrun comes in another cycle. At the line rate the overrun
+never comes.
 
 The last FEC word of the last stored block can share one or two units (8 or 16
 triples) with the dropped block. Those units are sent as zero. For block n this
@@ -505,10 +526,12 @@ outcome is free. If it is taken, its first block is the final BLOCKS_STARTED,
 and no block runs with it. STATUS shows which case happened.
 
 After a core reset, the top sends the default table into bank 0 and block 0's
-set (bank 0) before the first block can start. A commit that arrives before
-block 0 starts is applied to block 0. Its table goes into bank 1, set 0 is
-rebuilt with bank 1 and sent again, and block 0 waits for it. COMMIT_BLOCK then
-reads 0.
+set (bank 0) before the first block can start. A commit whose table has been
+sent and whose matrix is ready before block 0 starts is applied to block 0. Its
+table goes into bank 1, set 0 is rebuilt with bank 1 and sent again, block 0
+waits for that set, and COMMIT_BLOCK reads 0. A commit that is copied before
+block 0 starts but is ready only after block 0 has started is taken at the next
+block start after it is ready.
 
 For example, with no idle slot, a commit copied in cycle 1,000 has its table
 sent within one slot, say by cycle 1,015. If the next block start is block 93 in
@@ -578,6 +601,14 @@ resets apart from the synchronizer stages are synchronous, because no ASAP7
 scan flop has an asynchronous reset. In the register domain the commit request
 flop takes the reset one ``cfg_clk`` cycle before the register fields do.
 
+A reset acts at the edges of its own clock. At power-up, ``cfg_clk`` must run
+for at least three cycles while ``cfg_rst_n`` is low before ``rst_n`` is
+released. Until ``cfg_clk`` has run, the commit request flop holds its
+power-up value, and a core that leaves reset before that can take the value as
+a COMMIT and run with a random set. Once the register port has been reset,
+``cfg_clk`` may stop and start again while the core runs, and a handshake in
+progress completes when ``cfg_clk`` runs again.
+
 The internal core reset is held for 32 cycles after the synchronized
 release. That is long enough for the broadcast reset bit to reach row 3 and for
 every lane to empty, so no unit or sums word from before the reset reaches the
@@ -609,8 +640,8 @@ follows, and then the top sends the six table words and three set words.
 handshakes are answered by the core from the first edge after the hold.
 
 Counting the first ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled high as
-edge 1, the register logic leaves reset at edge 3 and registers its first
-request at edge 4. ``cfg_ack`` rises at edge 5, and the master first samples an
+edge 1, the register logic leaves reset at edge 4. It registers its first
+request and raises ``cfg_ack`` at edge 5, and the master first samples an
 acknowledge at edge 6.
 
 A core reset does not stop the register port. Accesses to the read-write

@@ -1,5 +1,5 @@
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 7df3c91..b297443 100644
+index 0f2c9ce..70fd539 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -12,8 +12,15 @@ brought to zero overflow. E1 to E5 come from the review of ECO 1, which
@@ -38,10 +38,10 @@ index 7df3c91..b297443 100644
     * - E2
       - minor
       - A commit copied within one slot before the last stored block starts is
-@@ -311,3 +319,24 @@ each FEC word, block order, the tile area at 56%, the tile and south-edge pin
- counts, the SRAM sizes, pin edges and obstructions, the SRAM read path, the
- one-cycle decision loop, hold at the tile crossings at the fast corner, and the
- tile IR drop.
+@@ -303,6 +311,27 @@ case, or says what stays uncovered.
+      - Figures through the SRAMs rest on a typical-only view.
+      - They are marked as estimates in the specification.
+      - None beyond the 10% derate of sign-off.
 +   * - H1
 +     - low
 +     - After an overflow, a COMMIT that replaces a ready waiting shadow less
@@ -63,46 +63,43 @@ index 7df3c91..b297443 100644
 +       interface document.
 +     - Bench runs overflow (its commits near the last start) and
 +       replace_overflow (run 023).
+ 
+ These parts were worked through and held: the throughput of 23.27 triples per
+ cycle, at most 11 feeder writes per cycle on distinct banks, the feeder read
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f98072b..4834ba6 100644
+index eccf531..eadee72 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -238,18 +238,22 @@ acknowledge low again.
+@@ -226,16 +226,18 @@ is in progress from the write or read until the port sees the core's
+ acknowledge low again.
  
- When the core copies at once, a COMMIT write is acknowledged about five
- ``cfg_clk`` cycles after the port registers it, and the return to idle takes
--about three more (both planned). The core delays its copy for a commit while an earlier
--shadow is still waiting or the standby table bank is in use (Specification,
--Commit rules). After an overflow, once no stored block is left to start, the
--core copies at once and drops the commit, so a COMMIT write is then always
--acknowledged in the usual time.
+ When the core copies at once, a COMMIT write is acknowledged at most 4
+-``cfg_clk`` edges after the first edge at which the port samples it. The core
+-delays its copy for a commit while an earlier shadow is still waiting or the
+-standby table bank is in use (Specification, Commit rules). After an overflow,
+-once no stored block is left to start, the core copies at once and drops the
+-commit, so a COMMIT write is then always acknowledged in the usual time.
 -
 -Software should read STATUS until commit_busy is low before it writes COMMIT
 -again. A second COMMIT write behind a waiting shadow is acknowledged only when
 -that shadow is taken, which needs a block start, so while the input is stopped
--without an overflow it waits until the input resumes or a core reset. A snapshot copies STATUS, COMMIT_BLOCK, BLOCKS_STARTED and
--ANGLES_NOW in one ``clk`` cycle, so the four always agree with each other. One
--snapshot serves only the read that asked for it.
-+about three more (both planned). A COMMIT write behind a waiting shadow
-+replaces that shadow and is copied at once as well (Specification, Commit
-+rules). The core delays its copy only while a block start takes the waiting
-+shadow and the standby table bank is still in use by the block that took it,
-+which ends without further input. Outside a core reset, ``cfg_ack`` for a
-+COMMIT write therefore rises at most 15 ``cfg_clk`` edges after the first edge
-+at which the port samples the write, and at most 4 edges after it when the
-+core copies at once. The 15 edges cover the two synchronizers, the port's own
-+edge, up to 111 ``clk`` cycles from a take until the standby bank is free, and
-+one edge for a synchronizer stage that settles late. After an overflow, once
-+no stored block is left to start, the core copies at once and drops the
-+commit, so a COMMIT write is then always acknowledged in the usual time.
-+
-+A snapshot copies STATUS, COMMIT_BLOCK, BLOCKS_STARTED and ANGLES_NOW in one
-+``clk`` cycle, so the four always agree with each other. One snapshot serves
-+only the read that asked for it.
+-without an overflow it waits until the input resumes or a core reset.
++``cfg_clk`` edges after the first edge at which the port samples it. A COMMIT
++write behind a waiting shadow replaces that shadow and is copied at once as
++well (Specification, Commit rules). The core delays its copy only while a block
++start takes the waiting shadow and the standby table bank is still in use by
++the block that took it, which ends without further input. Outside a core reset,
++``cfg_ack`` for a COMMIT write therefore rises at most 15 ``cfg_clk`` edges
++after the first edge at which the port samples the write. The 15 edges cover
++the two synchronizers, the port's own edge, up to 111 ``clk`` cycles from a
++take until the standby bank is free, and one edge for a synchronizer stage that
++settles late. After an overflow, once no stored block is left to start, the
++core copies at once and drops the commit, so a COMMIT write is then always
++acknowledged in the usual time.
  
- Register map
- ------------
-@@ -331,6 +335,9 @@ A typical sequence writes the table, taps, angles and CTRL, writes COMMIT, and
+ Outside a core reset, a snapshot read is acknowledged at most 4 edges after the
+ first edge at which the port samples it. Each bound counts from the later of
+@@ -326,6 +328,9 @@ A typical sequence writes the table, taps, angles and CTRL, writes COMMIT, and
  then reads STATUS until commit_busy is low. COMMIT_BLOCK then gives the first
  block that runs with the new values, unless commit_dropped is set, in which
  case the commit was not applied and a core reset is needed to apply it.
@@ -112,7 +109,7 @@ index f98072b..4834ba6 100644
  
  
  Resets at the ports
-@@ -368,17 +375,39 @@ resource, and what happens.
+@@ -369,17 +374,39 @@ resource, and what happens.
         It is not part of that commit.
     * - Reads and writes of one register
       - One request at a time. The order is the master's.
@@ -158,7 +155,7 @@ index f98072b..4834ba6 100644
     * - Core reset before the core's copy of a commit
       - The commit waits and is copied once the core has left reset. It applies
         from block 0, and COMMIT_BLOCK reads 0.
-@@ -388,7 +417,15 @@ resource, and what happens.
+@@ -389,7 +416,15 @@ resource, and what happens.
         applies from block 0. If the port has already dropped it, the core runs
         with the defaults. The order is free, and ANGLES_NOW shows which case
         happened.
@@ -175,7 +172,7 @@ index f98072b..4834ba6 100644
       - The commit is taken at a later block start, after its table has been
         sent and its matrix computed.
     * - Commit taken at a block start at which an update is due
-@@ -396,6 +433,11 @@ resource, and what happens.
+@@ -397,6 +432,11 @@ resource, and what happens.
         discarded.
     * - Snapshot in the cycle of a block start or of a commit taken
       - The snapshot shows the values before that block start.
@@ -187,7 +184,7 @@ index f98072b..4834ba6 100644
     * - Snapshot read during a core reset
       - The read waits until the core has left reset and returns the reset
         values, updated by any block start since.
-@@ -407,20 +449,23 @@ resource, and what happens.
+@@ -408,20 +448,23 @@ resource, and what happens.
         partly written block is dropped, the blocks already stored are finished,
         and STATUS.overflow is set.
     * - Commit after an overflow, with stored blocks still waiting to start
@@ -218,7 +215,7 @@ index f98072b..4834ba6 100644
       - Copied and dropped at once, and acknowledged in the usual time. It sets
         commit_dropped and changes nothing else. Every further COMMIT write
         until a core reset is treated the same way.
-@@ -439,7 +484,8 @@ resource, and what happens.
+@@ -440,7 +483,8 @@ resource, and what happens.
         until the core's acknowledge is low again.
     * - Second COMMIT write while a shadow waits and the input has stopped
         without an overflow
@@ -229,10 +226,10 @@ index f98072b..4834ba6 100644
       - Units that belong to the dropped block are sent as zero.
     * - Input word offered while the input is disabled
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 4e5e3e7..3ac08b6 100644
+index e6e1388..0964079 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -477,8 +477,9 @@ Commit rules
+@@ -498,8 +498,9 @@ Commit rules
  The register file and the core are joined by one four-phase level handshake.
  
  1. The core copies every committed field into a shadow in one cycle. It does so
@@ -244,7 +241,7 @@ index 4e5e3e7..3ac08b6 100644
  2. After the copy, the shadow table is sent into the standby bank of every
     tile.
  3. At the first block start n after the table was sent and the shadow matrix
-@@ -498,11 +499,42 @@ The register file and the core are joined by one four-phase level handshake.
+@@ -519,11 +520,43 @@ The register file and the core are joined by one four-phase level handshake.
     STATUS.commit_busy, leaves COMMIT_BLOCK as it was and sets the sticky flag
     STATUS.commit_dropped, which only a core reset clears.
  
@@ -274,9 +271,10 @@ index 4e5e3e7..3ac08b6 100644
 +
 +Before block 0 starts, a ready shadow is never replaced, because the hold takes
 +it for block 0 within two cycles and frees the other bank at once. A second
-+commit then waits for that take and is copied after it. If block 0 has still
-+not started when the second shadow is ready, the hold takes that one for block
-+0 as well, so block 0 runs with the later commit.
++commit then waits for that take and is copied after it. If its table has been
++sent and its matrix is ready before block 0 starts, the hold takes it for block
++0 as well, so block 0 runs with the later commit. If it is ready only after
++block 0 has started, it is taken at the next block start after it is ready.
 +
 +Whether a commit that is copied within 19 cycles (its preparation) before the last
  stored block starts is taken there or dropped depends on when its six table
@@ -288,4 +286,4 @@ index 4e5e3e7..3ac08b6 100644
 +is dropped, the commit that it replaced is not applied either.
  
  After a core reset, the top sends the default table into bank 0 and block 0's
- set (bank 0) before the first block can start. A commit that arrives before
+ set (bank 0) before the first block can start. A commit whose table has been
