@@ -297,3 +297,13 @@ outline.
      - as run 022
      - 2.1% / 1.1%
      - 6,269 / 84,083
+   * - 024
+     - documents against release 2.0's RTL: the bench's 12 runs with a monitor of the time from a block's slot to its FEC words (worst 124 cycles, first word 108 to 114), every run passes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
