@@ -130,6 +130,19 @@ once. It is still not part of that commit, because the core copied the fields
 before it raised its acknowledge. This change leaves those two sentences as
 they are.
 
+ECO 2's document patch applies to these documents without fuzz (``make
+eco-tree``). Sign-off's lock and design checks pass on both levels of the tree.
+On ECO 2's copy the design check fails, for a cause outside the documents::
+
+    FAIL  design       13 of 14 items passed, 6 s
+            fail bench/runs: 18 runs (at most 12)
+
+ECO 2's bench patch adds its six replacement runs to the design description,
+and sign-off takes at most 12 runs. Run 023's ECO sign-off ran before that
+patch, on the 12 runs of release 2.0. This change leaves the bench patch as it
+is, so the release run of 2.1 needs the replacement runs folded into the
+design description's 12 first.
+
 Not run: the monitor on ECO 2's copy and its six replacement runs, any
 gate-level run, and a simulation of the power-up order or of the snapshot
 bounds.
