@@ -153,8 +153,8 @@ is only then dropping or changing the request. An access therefore takes at
 least two cycles.
 
 The port holds ``cfg_ack`` low while the register side is in reset (Resets at
-the ports), while a commit is in progress (for writes), and until a status
-snapshot is complete (for reads of snapshot registers). An unknown address is
+the ports), until the core has copied a commit (for writes of COMMIT), and
+until a status snapshot is complete (for reads of snapshot registers). An unknown address is
 acknowledged, a write to it is ignored and a read returns zero. Addresses count
 registers, not bytes.
 
@@ -364,9 +364,12 @@ resource, and what happens.
 
    * - Case
      - Outcome
-   * - Register write while a commit handshake is in progress
-     - The write waits without acknowledge until the handshake is back to idle.
-       It is not part of that commit.
+   * - Write of a register other than COMMIT while a commit handshake is in
+       progress
+     - The master can put it up only after the COMMIT's ``cfg_ack``. It is
+       acknowledged in the usual time, also while the handshake returns to
+       idle, and it is not part of that commit, which the core copied before
+       that ``cfg_ack``.
    * - Reads and writes of one register
      - One request at a time. The order is the master's.
    * - Second commit while the first shadow still waits, or while the standby

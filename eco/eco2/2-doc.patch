@@ -67,7 +67,7 @@ index 0f2c9ce..70fd539 100644
  These parts were worked through and held: the throughput of 23.27 triples per
  cycle, at most 11 feeder writes per cycle on distinct banks, the feeder read
 diff --git a/doc/interface.rst b/doc/interface.rst
-index eccf531..eadee72 100644
+index 6599789..21108ea 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -226,16 +226,18 @@ is in progress from the write or read until the port sees the core's
@@ -109,8 +109,8 @@ index eccf531..eadee72 100644
  
  
  Resets at the ports
-@@ -369,17 +374,39 @@ resource, and what happens.
-        It is not part of that commit.
+@@ -372,17 +377,39 @@ resource, and what happens.
+        that ``cfg_ack``.
     * - Reads and writes of one register
       - One request at a time. The order is the master's.
 -   * - Second commit while the first shadow still waits, or while the standby
@@ -155,7 +155,7 @@ index eccf531..eadee72 100644
     * - Core reset before the core's copy of a commit
       - The commit waits and is copied once the core has left reset. It applies
         from block 0, and COMMIT_BLOCK reads 0.
-@@ -389,7 +416,15 @@ resource, and what happens.
+@@ -392,7 +419,15 @@ resource, and what happens.
         applies from block 0. If the port has already dropped it, the core runs
         with the defaults. The order is free, and ANGLES_NOW shows which case
         happened.
@@ -172,7 +172,7 @@ index eccf531..eadee72 100644
       - The commit is taken at a later block start, after its table has been
         sent and its matrix computed.
     * - Commit taken at a block start at which an update is due
-@@ -397,6 +432,11 @@ resource, and what happens.
+@@ -400,6 +435,11 @@ resource, and what happens.
         discarded.
     * - Snapshot in the cycle of a block start or of a commit taken
       - The snapshot shows the values before that block start.
@@ -184,7 +184,7 @@ index eccf531..eadee72 100644
     * - Snapshot read during a core reset
       - The read waits until the core has left reset and returns the reset
         values, updated by any block start since.
-@@ -408,20 +448,23 @@ resource, and what happens.
+@@ -411,20 +451,23 @@ resource, and what happens.
         partly written block is dropped, the blocks already stored are finished,
         and STATUS.overflow is set.
     * - Commit after an overflow, with stored blocks still waiting to start
@@ -215,7 +215,7 @@ index eccf531..eadee72 100644
       - Copied and dropped at once, and acknowledged in the usual time. It sets
         commit_dropped and changes nothing else. Every further COMMIT write
         until a core reset is treated the same way.
-@@ -440,7 +483,8 @@ resource, and what happens.
+@@ -443,7 +486,8 @@ resource, and what happens.
         until the core's acknowledge is low again.
     * - Second COMMIT write while a shadow waits and the input has stopped
         without an overflow
