@@ -307,3 +307,13 @@ outline.
      -
      -
      -
+   * - 025
+     - documents against release 2.0's RTL and ECO 2's copy: a write behind a COMMIT is acknowledged in two cycles (read, not simulated); the copy's design check fails on 18 bench runs against 12
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
